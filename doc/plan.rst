@@ -1,0 +1,573 @@
+Ness-TF plan
+============
+
+Ness-TF is the track-finder array of one sector processor. It takes routed
+hits on two links, evaluates every hit against a grid of 64 azimuth rows by 16
+impact-parameter (IP) bins, and sends one 64-bit word for each track
+candidate on two track links. The array is built in ASAP7 as two levels: a
+hardened tile that holds 16 rows by 8 bins of the grid and is placed eight
+times, and a top level that holds the spine logic between the tiles. This plan
+is the implementation part of the specification. What you see at the ports
+and registers is specified in "Ness-TF interface", and this plan does not
+repeat it. The floorplan scripts, the power grid, the pin placement and the
+tile port budgets are described in "Ness-TF implementation", and the protocol
+models in "Ness-TF protocol models".
+
+Figures marked *(estimate)* rest on the first estimate of the standard-cell
+area, on the abstract SRAM models or on hand calculation. Correct them from the
+first synthesis and the first placed runs.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 50 18 12
+
+   * - Level
+     - Module
+     - Content
+     - Cells
+     - SRAMs
+   * - top
+     - ``ness_tf``
+     - hub, spine stations, track chains, 8 tiles
+     - 16,000 of its own
+     - none of its own
+   * - tile
+     - ``tf_tile``
+     - hit buffers, receptor memory, lanes, peak finder, classifier, edge
+       exchange
+     - 24,000 each
+     - 4 each
+
+In all the array has about 208,000 cells and 32 SRAMs. The tile is one master,
+placed R0 on the right of the spine and MY on the left, and it is identical in
+all eight placements. Both levels use LVT, RVT and SLVT cells, with SLVT at
+most 25% of the cells.
+
+==========  ====================  ============  ===============================================
+Clock       Functional period     Shift period  Domain
+==========  ====================  ============  ===============================================
+``clk``     941 ps (1.0625 GHz)   10 ns         hub, spine stations, every tile
+``hclk``    4.0 ns (250 MHz)      10 ns         AHB-Lite slave and the fabric half of the
+                                                register crossing, asynchronous to ``clk``
+==========  ====================  ============  ===============================================
+
+The setup uncertainty is 28 ps on ``clk`` and 120 ps on ``hclk``, and the hold
+uncertainty is 8 ps on both, in both modes. The design has two modes:
+``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1,
+``scan_mode`` = 1). Timing is closed at the slow corner (SS, 0.63 V, 100 C) and
+checked at the fast corner as well.
+
+Resets
+------
+
+Each clock domain has its own reset. The behaviour at the ports is given in
+"Ness-TF interface, Resets". This section gives the structure behind it.
+
+``rst_n`` (core) enters through ``tf_sync``, which asserts asynchronously,
+releases on the second ``clk`` edge and is bypassed by ``scan_mode``. A
+stretcher behind it holds the internal core reset for at least 32 ``clk``
+cycles after release. Each station and tile enters reset a few cycles after
+the hub, and a credit that a station sends in that time must not reach a hub
+that has already left reset. The 32 cycles (30.1 ns) cover that with a wide
+margin, and they also last longer than two ``hclk`` periods plus a
+synchronizer, so the ``hclk`` side sees even a one-cycle pulse on ``rst_n``.
+The hub uses the stretched reset as a synchronous reset. Because the synchronizer
+output falls as soon as ``rst_n`` falls, the hub's registers are cleared at the
+first ``clk`` edge after that, which drops both hit-link ready signals and
+idles both track links from that edge. The reset reaches each row through one
+retiming register per spine station, so the tile's ``rst_n`` port is
+synchronous and every tile leaves reset after the hub. No hit can reach a
+station that is still in reset, because ``RUN`` is 0 after reset and software
+can set it only through the register crossing, long after the last station
+has left reset. No register except the synchronizer stages has an asynchronous
+reset (ASAP7's scan flops have none).
+
+A core reset alone clears the hub, the stations, the configuration registers,
+the counters and every tile, and leaves the receptor SRAM contents as they
+were. The ``hclk`` side sees the stretched core reset through a ``tf_sync``. While
+it sees the core in reset it ends every register access with ERROR, and it
+abandons a request in flight with ERROR and lowers it.
+
+``hresetn`` (fabric) is a timed input of the ``hclk`` domain, released on an
+``hclk`` edge, and resets the AHB slave synchronously with no synchronizer. A
+fabric reset alone clears the AHB slave and the fabric half of the crossing.
+The core keeps running and keeps its configuration.
+
+The register crossing is a four-phase handshake with held data:
+
+1. The ``hclk`` side loads the held address, write data and direction
+   registers and sets the request flop.
+2. The ``clk`` side sees the request through a ``tf_sync``, raises ``busy``
+   at once, performs the access and raises ``done`` with the read data and
+   response held.
+3. The ``hclk`` side sees ``done`` through a ``tf_sync``, completes the AHB
+   transfer and lowers the request.
+4. The ``clk`` side lowers ``busy`` and ``done`` once it sees the request low.
+   The ``hclk`` side starts no new request until it sees ``busy`` low.
+
+The held address, data and direction registers have no reset, and
+``hresetn`` clears only the request flop. A write that a fabric reset cuts off
+is therefore either done in the core with its own address and data, or not
+done at all. After a fabric reset the ``hclk`` side waits 4 ``hclk`` cycles and
+then until ``busy`` is low before it starts a request, holding the AHB
+transfer in wait states. The 4 cycles (16 ns) cover a request that the core
+saw just before the reset: about 3 ``clk`` cycles to see the request and raise
+``busy`` plus 3 ``hclk`` cycles for ``busy`` to cross back, 14.8 ns in all.
+Because the ``hclk`` side waits for ``busy`` low, a ``done`` left from an earlier
+transfer can never be taken for a new one, and no sequence tag is needed.
+
+Data flow and latency
+---------------------
+
+A hit word enters the hub through its link input register. The hub matches
+it against the time window and the per-tile, per-layer windows on ``u``,
+which gives an 8-bit tile mask (see "Ness-TF interface, Hit routing"). Each
+link's dispatcher puts the 36-bit word (the EOE flag and 35 bits of layer,
+``u`` and ``v``, or of the event ID) with its mask on that link's broadcast bus
+up the spine. The dispatcher keeps a credit count for each of the 8 merger
+queues that its link feeds and launches a word only when every queue in the
+mask has a credit. A word with an empty mask is dropped and counted.
+
+At each row station every tile has a merger (``tf_merge``) with one queue per
+link. The merger sends to its tile only while it holds a bank grant from the
+tile, aligns the two links on the event ID and enforces the 256-hit limit, as
+given in "Ness-TF interface, Event alignment". The grant is the unit of
+credit. The tile sends two grants when it leaves reset and one each time a
+hit-buffer bank is freed, and an EOE uses a grant up, so an event with no hits
+still takes a bank. Three events therefore never share two banks.
+
+The hit latency is counted from the clock edge at which the link input
+register takes a word to the edge at which the hit-buffer SRAM stores it.
+Every tile's path holds the same registers, so the latency is equal by
+construction. The stations of the near rows simply sit closer to the hub. In
+the table, the word is held in the register of row *n* during cycle *n*, and
+the SRAM stores it at the end of cycle 8, eight edges after the input register
+took it.
+
+=====  ==========================================  =======================  =============================================
+Cycle  Register                                    Unit                     Place
+=====  ==========================================  =======================  =============================================
+1      link input register                         ``tf_link_rx``           hub
+2      broadcast launch (window match, mask and    ``tf_window_match``,     hub
+       credit check before it)                     ``tf_dispatch``
+3      broadcast stage                             ``tf_spine_station``     north end of the hub for rows 0 and 1,
+                                                                            between rows 1 and 2 for rows 2 and 3
+4      merger queue                                ``tf_merge``             row station
+5      merger output                               ``tf_merge``             row station
+6      row output, driving the wire to the tile    ``tf_spine_station``     row station
+7      tile input register                         ``tf_hit_in``            tile, spine edge
+8      hit-buffer write register                   ``tf_hit_buffer``        tile, beside the hit buffers
+=====  ==========================================  =======================  =============================================
+
+The table holds without contention. A word waits longer in its merger queue
+when the merger has no grant, or when the other link's queue has a hit at its
+head in the same cycle. The requirement of at most 8 cycles is met with no
+spare cycle, so a stage cannot be added to one row alone. If a wire misses
+timing, fix it with placement or repeaters, or add a stage to every path.
+
+Throughput. A tile evaluates one hit against its 128 cells every 8 cycles with
+16 lanes (16 cycles with 8), so eight tiles take one routed hit per cycle
+when the hits are spread evenly. The sustained workload sends events of 1,024
+routed hits, 128 to each tile, on both links. The testbench counts
+``routed_hits_per_kcycle`` in steady state over at least 8 events after the
+first has left, and the goal is at least 990, which leaves 1% for the
+measurement window alone. With 128 hits per tile an event takes 1,024 cycles
+of accumulation, so the peak finding, interpolation and output of one event
+must take fewer cycles than that, or the copy is not free in time and the
+engine stalls.
+
+Tile event pipeline
+-------------------
+
+The tile holds one event at each of the steps below, so several events are in
+it at once. Each step is freed only by the condition in the last column.
+
+=========================  ====================================  ====================================================
+Step                       Holds                                 Is free again when
+=========================  ====================================  ====================================================
+hit-buffer bank (2)        the hits of one event, at most 256    the engine has read its last hit (a grant is sent)
+accumulators               running response and layer flags      the last hit of the event has moved them to the copy
+peak finder's copy         final responses and flags             the tile's own peak finder has finished the event
+                                                                 and all five outgoing transfers are acknowledged
+receive registers (5)      one neighbour edge each               the tile's own peak finder has finished the event
+                                                                 (the acknowledge is then sent)
+output queue (4 words)     track words and the tile's EOE        the track chain returns a credit
+=========================  ====================================  ====================================================
+
+The ping-pong pair of hit buffers (``fakeram_256x64``) lets one bank fill with
+event *k* + 1 while the engine reads event *k* from the other. For each stored
+hit the sequencer runs 8 slots. In slot *s* it reads word {layer, *s*} from
+both receptor SRAMs (``fakeram7_64x256``), which gives 512 bits, one 32-bit
+receptor for each of the 16 lanes. Lane *i* holds local row *i* and serves
+its 8 IP cells, one per slot. The lane computes the response update given in
+"Ness-TF interface, Response". With 8 lanes each lane holds two rows and a hit
+takes 16 cycles.
+
+The 256 read pins of a receptor SRAM lie in a 12.3 um segment of its pin edge,
+so no lane can sit next to its slice. The read data are registered beside the
+pin segment and then travel to the lanes.
+
+The last hit of an event (or a dummy pass for an event with no hits) writes
+each cell's final value into the peak finder's copy instead of the
+accumulator, and clears the accumulator. The first hit of event *k* + 1 then
+follows the last hit of event *k* with no gap. The engine starts the last hit
+of an event only while the copy is free. The copy of event *k* is freed only
+after the tile's own peak finder has finished event *k* and all five outgoing
+edge transfers of event *k* are acknowledged. The copy is the source of the
+edges until they are sent, so the second condition matters when tiles finish
+far apart. A slow tile in row 2 holds up the peak finding of its neighbour and
+so the neighbour's acknowledges. Without the second condition, the tile on the
+far side of that neighbour could then free its copy and overwrite edges that
+it had not yet sent. With it, the slow tile holds up its neighbours through
+the acknowledges and no edge is lost, and every tile stays within one event of
+its neighbours in peak finding.
+
+The peak finder starts event *k* when its copy holds event *k* and all five
+receive registers hold event *k*'s edges. It marks peaks by the rule in
+"Ness-TF interface, Peaks". The rule is written in global azimuth and IP,
+because the same master stands mirrored on both sides of the spine and sees
+its partner's column 0 at its own column -1 on both sides. The tile takes its
+side from ``tile_id``. A shared sequential divider interpolates both offsets,
+and the classifier flags the track. The track words and then the tile's EOE
+marker go through the output queue into the track chain of the tile's column.
+An overflowed tile sends only its EOE marker.
+
+Edge exchange
+-------------
+
+Each tile exchanges one event's edges with five neighbours on five links,
+each with one transfer in flight. No edge is relayed, so no transfer waits on
+another.
+
+==============  ========================================  =========  =========================================
+Link            Neighbour                                 Responses  Taken by the neighbour as
+==============  ========================================  =========  =========================================
+``xn_``         tile above, same side                     8          its row -1
+``xs_``         tile below, same side                     8          its row 16
+``xp_``         partner across the spine                  16         its column -1
+``xdn_``        tile across the spine, one row up         1          its cell (row -1, column -1)
+``xds_``        tile across the spine, one row down       1          its cell (row 16, column -1)
+==============  ========================================  =========  =========================================
+
+Rows wrap on the same side, so the north neighbour of row 3 is row 0, and
+the diagonals wrap likewise. As soon as its copy is complete, a tile loads its
+five transmit registers and sends each with a one-cycle valid pulse. The
+receiver captures the edge and the ``ovf`` bit in its receive register at the
+valid pulse, and returns the acknowledge pulse once its own peak finder has
+finished the event. The handshake is given in "Ness-TF interface, Tile edge
+exchange".
+
+A tile that overflowed in an event sends zeros with the ``ovf`` bit set on all
+five links. Its neighbours use 0 for those cells and flag ``nbr_ovf`` on every
+track whose 3 x 3 window touches them, so their tracks do not depend on the
+link timing.
+
+Exchange latency. The latency is counted from the edge at which the sender's
+transmit register takes the edge to the edge at which the neighbour's receive
+register takes it. The transmit register drives the tile port, and the top
+connects it to the neighbour's receive port with wire and repeaters only. A
+transfer is therefore one cycle of flight on every link, against the budget of
+at most 4 cycles. The longest link is the wrap, from the north edge of row 3
+to the south edge of row 0 over about 520 um of M7. With the flow's M7 values
+(12.5 ohm and 0.147 fF per um) the wire has 6.5 kohm and 76 fF. Split into four
+segments by repeaters in the channels, it takes about 240 ps at the slow
+corner, and with clock-to-Q, setup and uncertainty the transfer uses about
+350 ps of the 941 ps cycle *(estimate)*. The 3 spare cycles allow pipeline
+registers on a link later without a change of protocol, since only one
+transfer is in flight, but none is planned.
+
+Floorplan
+---------
+
+Tile
+^^^^
+
+The tile outline follows from its area at 56% utilization, where utilization
+is the area of the cells and macros over the area of the tile's outline.
+
+===================================================  ===================================
+Item                                                 Area
+===================================================  ===================================
+2 receptor SRAMs, 33.25 x 46.8 um                    3,112.2 um\ :sup:`2`
+2 hit buffers, 16.72 x 42.0 um                       1,404.5 um\ :sup:`2`
+standard cells, with the peak finder's copy          4,200 um\ :sup:`2` *(estimate)*
+total                                                8,716.7 um\ :sup:`2`
+outline at 56%: 8,716.7 / 0.56                       15,566 um\ :sup:`2`
+===================================================  ===================================
+
+A tile of 126 um wide and 123 um tall (15,498 um\ :sup:`2`, 56.2%) meets this
+*(estimate)*. The height holds the column of two receptor SRAMs (93.6 um) with
+room for their keep-outs, and gives the 16 azimuth rows about 7.7 um each on
+the spine edge.
+
+In the master (R0) the spine edge is the west edge. The two receptor SRAMs
+stand in a column on the east edge (the largest IP), with their pins (M4,
+west edge) facing the lanes. The lanes lie in azimuth order between them and
+the spine edge, lanes 8 to 15 beside SRAM A and 0 to 7 beside SRAM B. The two
+hit buffers stand in a column set back from the spine edge, pins facing it, so
+that the whole spine edge is free for ports. The fakeram pins are on M4, so
+the SRAMs are only mirrored, never rotated.
+
+The spine edge carries 800 pins: 518 for ``xp_``, 76 for the diagonals and 206
+for the other ports. The ``xp_`` pins of each row sit at the height of that
+row, which gives straight wires across the spine. The other ports and the
+clock pin take the middle. Against the 2,562 M4 and 1,922 M6 tracks on 123 um
+this uses 18%. The ``xn_`` and ``xs_`` ports (262 pins each) sit on the north and
+south edges, each ``xs_`` pin at the same x as its ``xn_`` twin, so the
+vertical exchange crosses the channel straight.
+
+Die and spine
+^^^^^^^^^^^^^
+
+The tiles stand in four rows of mirrored pairs on either side of a vertical
+spine, with column 0 of every tile facing the spine and azimuth rows
+increasing to the north. The hub (link receivers, window match, dispatchers,
+AHB slave, register crossing and output link registers) occupies the south
+end of the spine beside the pins. All top-level ports are on the south edge
+at the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Dimension
+     - Size
+   * - width: 2 tiles, the spine and 2 um at each side, 2 x 126 + 40 + 4
+     - 296 um *(estimate)*
+   * - height: 4 tiles, 3 channels and 6 um at each end, 4 x 123 + 3 x 10 + 12
+     - 534 um *(estimate)*
+   * - aspect ratio, 534 / 296
+     - 1.80
+
+The channels between tile rows are 10 um, the largest allowed. They hold the
+repeaters of the wrap and the short vertical exchange wires. The 6 um strips at
+the north and south ends are where the wrap turns down to the ``xn_`` pins of
+row 3 and up to the ``xs_`` pins of row 0.
+
+The spine width is set by its vertical buses (see `Bus plan`_). M5 and M7 run
+north to south, with 833 M5 tracks and 625 M7 tracks in 40 um. The top grid's
+M7 straps are assumed to take at most 10% of the M7 tracks, which leaves about
+560 *(estimate until the grid is fixed)*. The plan keeps the vertical buses
+under 60% of the M7 tracks left between the straps. The busiest place is a row
+boundary in the lower half of the spine:
+
+===============================================  ====  ====
+Vertical wires at a row boundary, rows 0 to 1     M5    M7
+===============================================  ====  ====
+hit broadcast, branch to rows 2 and 3, 2 x 45          90
+hit broadcast, branch to rows 0 and 1, 2 x 45     90
+track chains, 2 x 66                                   132
+diagonal exchange, 2 pairs x 2 x 19                    76
+clock trunk, allowance                                 10
+queue credits                                     16
+configuration bus, out and back                   90
+reset retiming                                    1
+scan chains and controls (shift only)             50
+total                                             247  308
+===============================================  ====  ====
+
+M7 is then at 308 / 560 = 55%, and M5 at 247 / 833 = 30%, which leaves M5 for
+the stations' own routing. A 35 um spine would leave about 490 free M7 tracks,
+of which 60% is 295, fewer than the 308 needed, so 40 um is the narrowest
+spine in steps of 5 um that meets the rule.
+
+Tiles route on M1 to M6 and keep M7 free. The top routes on M1 to M7. M8 and
+M9 carry power only.
+
+Bus plan
+--------
+
+Widths count every wire of a bus, the ones running back included. No bus
+passes through a tile, so no tile carries feedthroughs in any placement. The
+bench and the routed flat timing fill in the last two columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 18 16 8 8 8
+
+   * - Bus
+     - Width
+     - Layers
+     - Stations
+     - Repeaters
+     - Feed-throughs
+     - Cycles (bench)
+     - Worst routed slack
+   * - hit broadcast, one per link
+     - 45 (36 word, 8 mask, valid) per branch
+     - M5 (rows 0, 1), M7 (rows 2, 3) in the spine
+     - launch in the hub, broadcast stage, row station (cycles 2 to 4)
+     - about one per 130 um *(estimate)*
+     - none
+     - not yet measured
+     - not yet measured
+   * - queue credits
+     - 16 (one per queue)
+     - M5 in the spine
+     - row station, broadcast stage
+     - about one per 130 um *(estimate)*
+     - none
+     - not yet measured
+     - not yet measured
+   * - station to tile (``hin_``, ``hin_grant``)
+     - 38 per tile
+     - M4 and M6
+     - row station, tile input register
+     - none
+     - none
+     - not yet measured
+     - not yet measured
+   * - track chain, one per link
+     - 66 (64 data, valid, credit) per row
+     - M7 in the spine
+     - a merge stage per row, output link register in the hub
+     - about one per 130 um *(estimate)*
+     - none
+     - not yet measured
+     - not yet measured
+   * - tile to track chain (``tout_``)
+     - 66 per tile
+     - M4 and M6
+     - tile output register, merge stage
+     - none
+     - none
+     - not yet measured
+     - not yet measured
+   * - configuration bus
+     - about 90 (50 out, 40 back)
+     - M5 in the spine, M4 and M6 to the tiles
+     - retimed at each row station
+     - about one per 130 um *(estimate)*
+     - none
+     - not yet measured
+     - not yet measured
+   * - partner exchange, one per tile row
+     - 259 each way (256 data, valid, ovf, ack)
+     - M4 and M6 across the spine
+     - none (40 um)
+     - none
+     - none
+     - not yet measured
+     - not yet measured
+   * - diagonal exchange, two per row boundary
+     - 19 each way (16 data, valid, ovf, ack)
+     - M6 and M7 across the spine
+     - none
+     - in the spine
+     - none
+     - not yet measured
+     - not yet measured
+   * - vertical exchange, one per channel and side
+     - 131 each way (128 data, valid, ovf, ack)
+     - M5 across the channel
+     - none (10 um)
+     - none
+     - none
+     - not yet measured
+     - not yet measured
+   * - azimuth wrap, one per column
+     - 300 (vertical 2 x 131, diagonal 2 x 19)
+     - M7 over the tile column
+     - none
+     - in the channels and end strips, four segments *(estimate)*
+     - none
+     - not yet measured
+     - not yet measured
+
+The wrap runs over each tile column on M7 and not as feedthroughs, so that
+the tile carries no idle logic in its end placements and the spine's M7
+tracks stay with the hit and track buses. The 300 wires use about 15% of the
+1,969 M7 tracks over a 126 um column, before the straps.
+
+Clocking
+--------
+
+The top builds a ``clk`` trunk up the spine with one tap at each tile row,
+which feeds both tiles of the pair and that row's station, and one tap at the
+hub. The tile's clock pin sits in the middle of its spine edge, so a mirrored
+pair is fed symmetrically. The top's tree is balanced against the tile's
+insertion delay as the tile's timing views give it. Inside the tile the SRAM
+clock pins are on the register tree. ``hclk`` has a small tree of its own in
+the hub.
+
+The port registers of the hit links and the track links are clocked from an
+early branch taken near the clock pin, not from the balanced tree. With the
+balanced tree, the track outputs seen from the clock pin have
+941 - 28 - 425 = 488 ps for insertion, clock-to-Q and output buffer, against
+about 510 ps needed. The early branch has this budget at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Budget
+   * - insertion of the early branch, clock pin to every hit-link and
+       track-link port register
+     - at most 250 ps
+   * - clock-to-Q, output buffer and wire to the pin
+     - about 110 ps *(estimate)*
+   * - track output from the clock pin
+     - 250 + 110 = 360 ps of 488 ps, 128 ps margin
+   * - insertion of the balanced tree at the hub's registers
+     - about 400 ps *(estimate, from the tile's insertion)*
+   * - skew between the two, D
+     - about 150 ps *(estimate)*
+   * - early branch to balanced tree (hit input registers to the broadcast
+       launch, ``trkN_ready`` to the track chain)
+     - setup gains D. Hold needs a data delay of at least D + 8 ps plus the
+       flop's hold time, so the hold repair pads about 100 bits.
+   * - balanced tree to early branch (dispatcher to ``hitN_ready``, track
+       chain to the track output register)
+     - setup loses D, which leaves about 680 ps for wire and logic, so these
+       paths go register to register with at most a 2-input mux. Hold gains D.
+
+Every port register of the four links is on the early branch, so their
+spread about the mean arrival stays within the sign-off's limit for port
+registers. The sign-off counts the port budgets from the mean clock arrival at
+the port registers and does not see the insertion. The integrator does, through the
+clock-to-output arcs of the Liberty views, so the top's timing runs report the
+link ports against the clock pin as well. This budget is still open and is
+settled in the clock tree pass.
+
+Power
+-----
+
+The tile grid uses M1 and M2 rails and M5 and M6 straps, with a macro grid
+over the M4 supply pins of each SRAM. The tile's supply pins are its M6
+straps. The top grid uses M7 straps, which land on the tile's M6 straps, and
+M8 and M9, fed at points on M9 at the pitch of the chip's grid. The pitches
+and widths are in "Ness-TF implementation".
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+the tile's grid hangs from the top's M7 straps and the drops add. The tile
+takes 1.0%, measured from its M6 pins, and the top 2.0%, measured from the M9
+feed points to the tile pins and the spine cells. The top takes the larger
+share because it carries the current of all eight tiles over up to 534 um.
+
+Each receptor SRAM counts 6 mW and each hit buffer 2 mW, which gives 16 mW
+of SRAM power per tile and 128 mW for the array. The standard-cell power comes
+from the activity of the workload run, which is not yet measured.
+
+Test
+----
+
+Every flop is a scan flop except the synchronizer stages of ``tf_sync``, which
+have an asynchronous reset. Clock gates (``tf_clock_gate``) take ``scan_en`` as
+their test enable. The tile has 8 chains. The top has 32 ``clk`` chains and one
+``hclk`` chain. Chain *c* (0 to 31) passes through a spine segment and two
+chains of tile *c*/4, its chains 2(*c* mod 4) and 2(*c* mod 4) + 1. Chain 32
+holds the ``hclk`` flops. The chains are balanced, and none holds more than
+3,000 flops.
+
+With the tile's flops split evenly over its 8 chains, a top chain holds a
+quarter of one tile's flops plus a 32nd of the spine's ``clk`` flops. With about
+10,000 flops per tile and 6,000 in the spine, that is 2,500 + 190 = 2,690
+*(estimate)*. The limit holds while a tile has at most about
+4 x (3,000 - 190) = 11,200 flops.
+
+A scan shift simulation runs through every chain, and a short four-state
+simulation checks that no control output is unknown after reset.
