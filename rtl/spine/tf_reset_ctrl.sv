@@ -1,0 +1,43 @@
+// Core reset synchronizer and stretcher
+
+module tf_reset_ctrl (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic core_rst_n,
+  output logic sync_rst_n
+);
+
+  logic synced;
+  logic released;
+  logic [4:0] count;
+  logic done;
+
+  tf_sync u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (synced)
+  );
+
+  assign released = scan_mode ? rst_n : synced;
+
+  // Hold the core in reset for 32 cycles after release
+  always_ff @(posedge clk) begin
+    if (!released) begin
+      count <= '0;
+      done  <= 1'b0;
+    end else if (!done) begin
+      count <= count + 5'd1;
+      done  <= (count == 5'd31);
+    end
+  end
+
+  // Assertion must reach the hub registers before the next edge, so the
+  // released level is combined here rather than registered.
+  assign core_rst_n = released & done;
+
+  // Asynchronous reset of the synchronizers, controlled from the port in test
+  assign sync_rst_n = scan_mode ? rst_n : (synced & done);
+
+endmodule
