@@ -227,8 +227,10 @@ plan through again, with the fixes above in place.
        the open event while the other link had passed it. The mergers then
        waited for the missing EOE, and the tiles never reached idle.
      - medium
-     - Both links accept words up to a common stop count of EOE words
-       ("Ness-TF interface, Run control").
+     - Both links stop at one common event ID ("Ness-TF interface, Run
+       control"). A stop by a count of EOE words, the first fix, was found by
+       the hit switch model to deadlock after a lost EOE, so the stop is by
+       event ID.
      - ``+test=receptor_access`` (``RUN`` cleared in mid-event),
        ``hit_switch.m``
      - fixed

@@ -227,14 +227,24 @@ After reset ``RUN`` is 0 and both hit links hold ready low. Software writes
 the settings and receptors and then sets ``RUN``. Both links then accept
 words.
 
-When software clears ``RUN``, the hub stops both links at one common event.
-Let ``e`` be the number of EOE words that a link has accepted since ``RUN``
-was last set, and ``s = e + 1`` if the link has accepted a word since its
-last EOE, else ``s = e``. The stop count is the larger ``s`` of the two
-links. Each link keeps accepting words until it has accepted that many EOE
-words, and then holds ready low. The array then drains, and ``STATUS.IDLE``
-rises once every tile and the hub are empty. Setting ``RUN`` again starts a
-new count.
+When software clears ``RUN``, the hub stops both links at one common event
+ID. A link keeps ready high while any of these holds:
+
+* it has accepted a word since its last EOE word, so it is inside an event
+* the other link has accepted an EOE word since ``RUN`` was last set and
+  this link has not
+* its last EOE ID is older than the other link's last EOE ID
+
+Otherwise it holds ready low. Both links therefore end on the same event ID.
+A link may lower ready and raise it again when the other link ends on a newer
+ID, for example after a lost EOE. The array then drains, and ``STATUS.IDLE``
+rises once every tile and the hub are empty. Setting ``RUN`` again clears the
+record of EOE words and starts normal operation.
+
+The stop is by event ID and not by a count of EOE words, because a link that
+lost an EOE has accepted one fewer. A count would stop it one event ahead of
+the other link, and every merger would then wait for ever for the other
+link's EOE of that event.
 
 Receptor reads and writes are accepted only while ``RUN`` is 0 and
 ``STATUS.IDLE`` is 1. Any other receptor access ends with an ERROR response

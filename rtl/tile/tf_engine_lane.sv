@@ -27,13 +27,10 @@ module tf_engine_lane #(
   output logic [7:0]           snap_flags
 );
 
-  logic [16:0] u_minus_r;
-  logic [15:0] r_minus_u;
-  logic [16:0] v_minus_r;
-  logic [15:0] r_minus_v;
-  logic [15:0] du;
-  logic [15:0] dv;
+  logic [16:0] du;
+  logic [16:0] dv;
   logic [15:0] high_mask;
+  logic [15:0] low_mask;
   logic [2:0]  qu;
   logic [2:0]  qv;
   logic [6:0]  distance;
@@ -58,23 +55,51 @@ module tf_engine_lane #(
     return {3'd0, q} * {3'd0, q};
   endfunction
 
-  // distances
-  assign u_minus_r = {1'b0, hit_u} - {1'b0, receptor[31:16]};
-  assign r_minus_u = receptor[31:16] - hit_u;
-  assign v_minus_r = {1'b0, hit_v} - {1'b0, receptor[15:0]};
-  assign r_minus_v = receptor[15:0] - hit_v;
+  // For a negative difference d, |d| = ~d + 1, and (~d + 1) >> s is
+  // (~d >> s) + 1 exactly when the low s bits of d are zero. This keeps
+  // the absolute value out of the subtract stage.
+  function automatic logic [2:0] quantize(input logic [16:0] difference,
+                                          input logic [3:0]  shift,
+                                          input logic [15:0] high,
+                                          input logic [15:0] low);
+    logic [15:0] magnitude;
+    logic        carry;
+    logic [2:0]  part;
+    logic        over;
 
+    magnitude = difference[16] ? ~difference[15:0] : difference[15:0];
+    carry     = difference[16] && ((difference[15:0] & low) == 16'd0);
+    part      = 3'(magnitude >> shift);
+    over      = ((magnitude & high) != 16'd0) || (part == 3'd7 && carry);
+    return over ? 3'd7 : part + {2'd0, carry};
+  endfunction
+
+  // Subtract in two halves, the upper one for both borrows, to halve the
+  // carry chain behind the long receptor wires.
+  function automatic logic [16:0] difference(input logic [15:0] a, input logic [15:0] b);
+    logic [8:0] low;
+    logic [8:0] high;
+    logic [8:0] high_borrow;
+
+    low         = {1'b0, a[7:0]} - {1'b0, b[7:0]};
+    high        = {1'b0, a[15:8]} - {1'b0, b[15:8]};
+    high_borrow = {1'b0, a[15:8]} + {1'b1, ~b[15:8]};
+    return {low[8] ? high_borrow : high, low[7:0]};
+  endfunction
+
+  // subtract the receptor
   always_ff @(posedge clk) begin
-    du <= u_minus_r[16] ? r_minus_u : u_minus_r[15:0];
-    dv <= v_minus_r[16] ? r_minus_v : v_minus_r[15:0];
+    du <= difference(hit_u, receptor[31:16]);
+    dv <= difference(hit_v, receptor[15:0]);
   end
 
   // shift and saturate to 7
   assign high_mask = 16'hFFFF << ({1'b0, dist_shift} + 5'd3);
+  assign low_mask  = ~(16'hFFFF << dist_shift);
 
   always_ff @(posedge clk) begin
-    qu <= ((du & high_mask) != 16'd0) ? 3'd7 : 3'(du >> dist_shift);
-    qv <= ((dv & high_mask) != 16'd0) ? 3'd7 : 3'(dv >> dist_shift);
+    qu <= quantize(du, dist_shift, high_mask, low_mask);
+    qv <= quantize(dv, dist_shift, high_mask, low_mask);
   end
 
   // squared distance, clamped to 31

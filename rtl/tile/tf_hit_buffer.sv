@@ -68,7 +68,7 @@ module tf_hit_buffer (
     .rdata (bank_rdata[1])
   );
 
-  // fill side
+  // fill the open bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_bank  <= 1'b0;
@@ -81,7 +81,7 @@ module tf_hit_buffer (
     end
   end
 
-  // bank state
+  // close and free banks
   for (genvar b = 0; b < 2; b++) begin : g_state
     logic close_here;
     logic release_here;
@@ -109,7 +109,7 @@ module tf_hit_buffer (
     end
   end
 
-  // read side
+  // follow the oldest closed bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_bank <= 1'b0;

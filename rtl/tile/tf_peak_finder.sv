@@ -171,10 +171,11 @@ module tf_peak_finder (
   logic              south_column_ovf;
   logic              middle_column_ovf;
   logic              north_column_ovf;
+  logic              load_row;
 
   tf_clock_gate u_rows_gate (
     .clk     (clk),
-    .enable  (state == LOAD),
+    .enable  (load_row),
     .scan_en (scan_en),
     .gclk    (rows_clk)
   );
@@ -192,7 +193,8 @@ module tf_peak_finder (
   end
 
   // Compare each neighbour pair once. A bit set means the cell with the
-  // lower column (h) or the lower row (v, dr, dl) wins that pair.
+  // lower column (h) or the lower row (v, dr, dl) wins that pair. Only on
+  // side 1 does the higher local column hold the larger key.
   logic [4:0] north_index;
   logic [3:0] middle_row;
   logic       wrap;
@@ -208,6 +210,9 @@ module tf_peak_finder (
   logic [7:0] peaks_left;
 
   assign middle_row = 4'(north_index - 5'd2);
+
+  // load the next row from SELECT as well, when its row has no peak left
+  assign load_row = state == LOAD || (state == SELECT && peaks_left == 8'd0 && north_index != 5'd17);
 
   // the row pair across azimuth 63 to 0 has its larger key in the lower row
   assign wrap = (north_index == 5'd17 && tile_row == 2'd3) || (north_index == 5'd1 && tile_row == 2'd0);
@@ -243,7 +248,7 @@ module tf_peak_finder (
   // stream the window to the interpolator, local column -1 first
   logic [2:0]  peak_column;
   logic [1:0]  stream_step;
-  logic [3:0]  stream_cell;
+  logic [8:0]  stream_select;
   logic [15:0] stream_south;
   logic [15:0] stream_middle;
   logic [15:0] stream_north;
@@ -251,16 +256,16 @@ module tf_peak_finder (
   logic [6:0]  offset_a;
   logic [6:0]  offset_g;
 
-  assign stream_cell = 4'(peak_column) + 4'(stream_step);
-
+  // Select the cell one-hot from a register, which keeps the adder of the
+  // column index out of the path into the interpolator's sum.
   always_comb begin
     stream_south = 16'd0;
     stream_middle = 16'd0;
     stream_north = 16'd0;
-    if (stream_cell <= 4'd8) begin
-      stream_south = south_cells[stream_cell];
-      stream_middle = middle_cells[stream_cell];
-      stream_north = north_cells[stream_cell];
+    for (int k = 0; k < 9; k++) begin
+      stream_south |= stream_select[k] ? south_cells[k] : 16'd0;
+      stream_middle |= stream_select[k] ? middle_cells[k] : 16'd0;
+      stream_north |= stream_select[k] ? north_cells[k] : 16'd0;
     end
   end
 
@@ -351,7 +356,7 @@ module tf_peak_finder (
           end else if (north_index == 5'd17) begin
             state <= MARK;
           end else begin
-            state <= LOAD;
+            state <= EVALUATE;
           end
         end
         STREAM: begin
@@ -397,14 +402,14 @@ module tf_peak_finder (
 
   // step the scan and build the words
   always_ff @(posedge clk) begin
+    if (load_row) begin
+      north_index <= read_index;
+      read_index <= read_index + 5'd1;
+    end
     case (state)
       IDLE: begin
         read_index <= 5'd0;
         track_count <= 8'd0;
-      end
-      LOAD: begin
-        north_index <= read_index;
-        read_index <= read_index + 5'd1;
       end
       EVALUATE: begin
         last_v <= win_v;
@@ -416,9 +421,11 @@ module tf_peak_finder (
         peak_column <= first_peak;
         peaks_left[first_peak] <= 1'b0;
         stream_step <= 2'd0;
+        stream_select <= 9'(1) << first_peak;
       end
       STREAM: begin
         stream_step <= stream_step + 2'd1;
+        stream_select <= stream_select << 1;
       end
       INTERPOLATE: begin
         if (interp_done) begin

@@ -54,7 +54,7 @@ module tf_receptor_mem #(
   logic [255:0]  merged;
   logic [255:0]  access_word;
 
-  // configuration sequence
+  // step through a configuration access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state <= IDLE;

@@ -26,8 +26,8 @@ module tf_sequencer #(
   output logic                 lane_half,
 
   // lane controls
-  output logic [15:0]          hit_u,
-  output logic [15:0]          hit_v,
+  output logic [1:0][15:0]     hit_u,
+  output logic [1:0][15:0]     hit_v,
   output logic                 slot_valid,
   output logic [SLOT_BITS-1:0] slot,
   output logic                 slot_weighted,
@@ -134,8 +134,9 @@ module tf_sequencer #(
     end
   end
 
-  // Start the last pass of an event only into a free copy. The claim covers
-  // the cycles between the start and the fall of copy_free after snap_done.
+  // Start the last pass of an event only into a free copy. copy_free falls
+  // some cycles after that start, so the claim holds the next one off until
+  // then.
   assign pass_end = !pass_valid || (pass_slot == LAST_SLOT);
   assign start    = pass_end && next_valid && (!next_last || (copy_free && !claimed));
 
@@ -208,11 +209,12 @@ module tf_sequencer #(
   end
 
   // The hit stays in the pass register for all its slots, so the lanes'
-  // copy is loaded once, when the first slot reaches them.
+  // copy is loaded once, when the first slot reaches them. Each half of the
+  // lanes has its own copy to halve the fanout.
   always_ff @(posedge clk) begin
     if (stage_valid[2] && stage_slot[2] == '0) begin
-      hit_u <= pass_hit[31:16];
-      hit_v <= pass_hit[15:0];
+      hit_u <= {2{pass_hit[31:16]}};
+      hit_v <= {2{pass_hit[15:0]}};
     end
   end
 

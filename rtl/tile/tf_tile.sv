@@ -1,7 +1,7 @@
 // Track-finder tile
 
 module tf_tile #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -86,7 +86,7 @@ module tf_tile #(
   localparam int SLOTS     = 128 / LANES;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // port registers of the tile-wide inputs
+  // register reset and tile number
   logic       reset_n;
   logic [2:0] tile_number;
 
@@ -180,8 +180,8 @@ module tf_tile #(
   logic [5:0]           receptor_word;
   logic                 lane_half;
   logic [32*LANES-1:0]  receptor;
-  logic [15:0]          hit_u;
-  logic [15:0]          hit_v;
+  logic [1:0][15:0]     hit_u;
+  logic [1:0][15:0]     hit_v;
   logic                 slot_valid;
   logic [SLOT_BITS-1:0] slot;
   logic                 slot_weighted;
@@ -266,8 +266,8 @@ module tf_tile #(
       .dist_shift    (dist_shift),
       .weight_table  (weight_table),
       .receptor      (receptor[32*i+:32]),
-      .hit_u         (hit_u),
-      .hit_v         (hit_v),
+      .hit_u         (hit_u[2*i/LANES]),
+      .hit_v         (hit_v[2*i/LANES]),
       .slot_valid    (slot_valid),
       .slot          (slot),
       .slot_weighted (slot_weighted),
@@ -423,7 +423,7 @@ module tf_tile #(
     .out_idle    (out_idle)
   );
 
-  // idle level
+  // report idle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_idle <= 1'b0;

@@ -45,7 +45,7 @@ module tf_tile_cfg (
     port_wdata <= cfg_wdata;
   end
 
-  // decode
+  // decode the address
   assign is_weight      = port_addr[10:5] == 6'b100000;
   assign is_register    = port_addr[10];
   assign register_write = port_valid && port_write && is_register;
@@ -55,7 +55,7 @@ module tf_tile_cfg (
   assign receptor_addr  = port_addr[9:0];
   assign receptor_wdata = port_wdata;
 
-  // weights
+  // write the weights
   for (genvar i = 0; i < 32; i++) begin : g_weight
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -66,7 +66,7 @@ module tf_tile_cfg (
     end
   end
 
-  // threshold, shift and IP band
+  // write threshold, shift and IP band
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       threshold  <= 16'h0100;
@@ -101,7 +101,7 @@ module tf_tile_cfg (
     end
   end
 
-  // acknowledge
+  // acknowledge every access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
