@@ -37,7 +37,7 @@ module ness_tf (
   output logic [32:0] scan_out
 );
 
-  // Core reset
+  // Synchronize and stretch the core reset
   logic core_rst_n;
   logic sync_rst_n;
 
@@ -49,7 +49,7 @@ module ness_tf (
     .sync_rst_n (sync_rst_n)
   );
 
-  // Register access
+  // Cross register accesses to the core
   logic        start;
   logic [15:2] start_addr;
   logic        start_write;
@@ -164,11 +164,12 @@ module ness_tf (
     .reply_rdata   (reply_rdata[0])
   );
 
-  // Hit links
+  // Receive, match and launch the hit links
   logic        hit_valid [2];
   logic [47:0] hit_data [2];
   logic        hit_ready [2];
-  logic [31:0] stop_events [2];
+  logic        eoe_seen [2];
+  logic [31:0] eoe_last [2];
   logic [1:0]  stopped;
   logic [1:0]  hit_accepted;
   logic [1:0]  eoe_accepted;
@@ -208,8 +209,10 @@ module ness_tf (
       .word_data        (word_data),
       .word_layer       (word_layer),
       .word_take        (word_take),
-      .stop_events      (stop_events[l]),
-      .peer_stop_events (stop_events[1-l]),
+      .eoe_seen         (eoe_seen[l]),
+      .eoe_last         (eoe_last[l]),
+      .peer_eoe_seen    (eoe_seen[1-l]),
+      .peer_eoe_last    (eoe_last[1-l]),
       .stopped          (stopped[l]),
       .hit_accepted     (hit_accepted[l]),
       .eoe_accepted     (eoe_accepted[l]),
@@ -246,14 +249,14 @@ module ness_tf (
     );
   end
 
-  // Broadcast stages, at the north end of the hub for rows 0 and 1 and
+  // Stage the broadcast at the north end of the hub for rows 0 and 1, and
   // between rows 1 and 2 for rows 2 and 3
   logic [3:0]  near_valid [2];
   logic [35:0] near_data [2];
   logic [3:0]  far_valid [2];
   logic [35:0] far_data [2];
 
-  // Credit return stages at the same two places
+  // Stage the returned credits at the same two places
   logic [1:0]  station_credit [4][2];
   logic [3:0]  near_credit [2];
   logic [3:0]  far_credit [2];
@@ -321,6 +324,7 @@ module ness_tf (
     assign chain_data[c][4]  = '0;
   end
 
+  // Place the stations
   for (genvar r = 0; r < 4; r++) begin : g_row
     localparam int LEFT  = 2 * r;
     localparam int RIGHT = 2 * r + 1;
@@ -421,7 +425,7 @@ module ness_tf (
     );
   end
 
-  // Track link outputs, a head register and one spare entry each
+  // Drive the track links from a head register with one spare entry
   logic        trk_valid [2];
   logic [63:0] trk_data [2];
   logic        trk_ready [2];
@@ -478,7 +482,7 @@ module ness_tf (
     assign output_idle[c] = !trk_valid[c] && !spare_valid;
   end
 
-  // Hub idle
+  // Collect the hub idle level
   logic hub_idle;
 
   always_ff @(posedge clk) begin
@@ -491,6 +495,7 @@ module ness_tf (
     end
   end
 
+  // Count and report status
   tf_status u_status (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -512,7 +517,7 @@ module ness_tf (
     .idle          (array_idle)
   );
 
-  // Exchange links and tiles
+  // Wire the exchange links and place the tiles
   logic         xp_tx_valid [8];
   logic         xp_tx_ovf [8];
   logic [255:0] xp_tx_data [8];
@@ -616,7 +621,7 @@ module ness_tf (
     );
   end
 
-  // The flow stitches the hclk chain
+  // Leave the hclk chain to the flow, which stitches it
   assign scan_out[32] = 1'b0;
 
 endmodule

@@ -43,7 +43,7 @@ module tf_ahb_slave (
 
   assign transfer = hsel && hready && htrans[1];
 
-  // Address map
+  // Check the address map
   assign index = haddr[7:2];
 
   always_comb begin
@@ -60,10 +60,11 @@ module tf_ahb_slave (
 
   assign bad = (hsize != 3'b010) || (haddr[1:0] != 2'b00) || !mapped;
 
-  // Data phase write data is held by the master during wait states
+  // Start the access in the data phase, where the master holds hwdata
   assign start       = (state == ST_DATA) && core_up && ready;
   assign start_wdata = hwdata;
 
+  // Capture the address phase
   always_ff @(posedge hclk) begin
     if (state == ST_READY && transfer) begin
       start_addr  <= haddr[15:2];
@@ -71,7 +72,8 @@ module tf_ahb_slave (
     end
   end
 
-  // Two-cycle ERROR response: hresp high with hreadyout low, then both high
+  // Sequence the transfer. An ERROR takes two cycles, the first with
+  // hreadyout low.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state     <= ST_READY;
@@ -118,6 +120,7 @@ module tf_ahb_slave (
     end
   end
 
+  // Return the read data
   always_ff @(posedge hclk) begin
     if (state == ST_WAIT && finish) begin
       hrdata <= rdata;

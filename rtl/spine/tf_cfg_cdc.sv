@@ -37,7 +37,7 @@ module tf_cfg_cdc (
   logic [31:0] held_rdata;
   logic        held_error;
 
-  // Fabric side: see the core reset, busy and done
+  // Synchronize the core reset, busy and done
   logic       busy_seen;
   logic       done_seen;
   logic [2:0] quiet;
@@ -89,7 +89,7 @@ module tf_cfg_cdc (
     end
   end
 
-  // Held access, no reset
+  // Hold the access, without reset
   always_ff @(posedge hclk) begin
     if (start && ready) begin
       held_addr  <= start_addr;
@@ -98,11 +98,11 @@ module tf_cfg_cdc (
     end
   end
 
-  // Held response, read once done is seen
+  // Pass on the held response
   assign rdata = held_rdata;
   assign error = held_error;
 
-  // Core side
+  // Synchronize the request on the core side
   logic request_seen;
 
   tf_sync u_request (
@@ -117,6 +117,7 @@ module tf_cfg_cdc (
   assign cmd_write = held_write;
   assign cmd_wdata = held_wdata;
 
+  // Raise busy at once and done with the response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -134,6 +135,7 @@ module tf_cfg_cdc (
     end
   end
 
+  // Hold the response
   always_ff @(posedge clk) begin
     if (resp_valid) begin
       held_rdata <= resp_rdata;

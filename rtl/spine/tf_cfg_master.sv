@@ -61,7 +61,7 @@ module tf_cfg_master (
     end
   end
 
-  // Decode
+  // Decode the address
   logic       is_low;
   logic [5:0] index;
   logic       is_window;
@@ -100,7 +100,7 @@ module tf_cfg_master (
     end
   end
 
-  // Local read
+  // Select the local read data
   logic [31:0] local_rdata;
 
   always_comb begin
@@ -128,7 +128,7 @@ module tf_cfg_master (
     end
   end
 
-  // Sequence
+  // Sequence the access
   logic local_write;
 
   assign local_write = (state == ST_DECODE) && write && !is_tile;
@@ -169,6 +169,7 @@ module tf_cfg_master (
     end
   end
 
+  // Return the response
   always_ff @(posedge clk) begin
     if (state == ST_DECODE) begin
       resp_rdata <= (write || refused) ? 32'd0 : local_rdata;
@@ -178,8 +179,8 @@ module tf_cfg_master (
     end
   end
 
-  // Bus fields, held for the whole access. Settings and weights are written
-  // into every tile and read from tile 0.
+  // Load the bus fields. Settings and weights are written into every tile
+  // and read from tile 0.
   always_ff @(posedge clk) begin
     if (state == ST_DECODE) begin
       bus_write     <= write;
@@ -190,7 +191,7 @@ module tf_cfg_master (
     end
   end
 
-  // Run bit
+  // Update the run bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
@@ -199,7 +200,7 @@ module tf_cfg_master (
     end
   end
 
-  // Time window, clocked only on a write or reset
+  // Clock the time window only on a write or reset
   logic time_gclk;
 
   tf_clock_gate u_time_gate (
@@ -219,9 +220,8 @@ module tf_cfg_master (
     end
   end
 
-  // Tile windows, one clock gate for each register. The reset value is
-  // loaded through the shared write data, so the registers need no reset
-  // logic of their own.
+  // Gate each tile window register. The reset value is loaded through the
+  // shared write data, so the registers need no reset logic of their own.
   logic [31:0] window_load;
 
   assign window_load = rst_n ? wdata : WINDOW_RESET;

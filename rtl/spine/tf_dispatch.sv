@@ -46,6 +46,7 @@ module tf_dispatch #(
   assign word_take = word_valid && launch_free;
   assign drop      = (mask == 8'h00);
 
+  // Load the launch register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch_valid <= 1'b0;
@@ -66,7 +67,7 @@ module tf_dispatch #(
     end
   end
 
-  // Credit counts in thermometer code, so that the flags need no compare
+  // Count credits in thermometer code, so that the flags need no compare
   for (genvar k = 0; k < 8; k++) begin : g_credit
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -82,7 +83,7 @@ module tf_dispatch #(
     assign full[k]      = credits[k][QUEUE_DEPTH-1];
   end
 
-  // Drop counts
+  // Count the drops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_drop <= 1'b0;

@@ -14,25 +14,16 @@ module tf_link_rx (
   output logic [7:0]  word_layer,
   input  logic        word_take,
 
-  output logic [31:0] stop_events,
-  input  logic [31:0] peer_stop_events,
+  output logic        eoe_seen,
+  output logic [31:0] eoe_last,
+  input  logic        peer_eoe_seen,
+  input  logic [31:0] peer_eoe_last,
   output logic        stopped,
 
   output logic        hit_accepted,
   output logic        eoe_accepted,
   output logic        idle
 );
-
-  typedef enum logic [2:0] {
-    ST_STOPPED,
-    ST_RUN,
-    ST_COUNT,
-    ST_LIMIT,
-    ST_DRAIN
-  } state_t;
-
-  state_t state;
-  state_t state_next;
 
   logic        ready_q;
   logic        accept;
@@ -43,17 +34,20 @@ module tf_link_rx (
   logic [7:0]  hit_layer;
   logic        head_free;
   logic        skid_valid_next;
-  logic [31:0] events;
-  logic [31:0] events_next;
-  logic        word_seen;
-  logic [31:0] limit;
+  logic        run_q;
+  logic        in_event;
+  logic        in_event_next;
+  logic        eoe_seen_next;
+  logic [31:0] eoe_last_next;
+  logic [31:0] id_distance;
+  logic        behind_peer;
   logic        allow_next;
 
   assign hit_ready  = ready_q;
   assign accept     = hit_valid & ready_q;
   assign accept_eoe = accept & hit_data[47];
 
-  // Head register and skid buffer
+  // Hold the head word, and one more in the skid buffer
   assign head_free = !word_valid || word_take;
 
   always_comb begin
@@ -98,90 +92,46 @@ module tf_link_rx (
     end
   end
 
-  // Count events for the stop rule
-  assign events_next = events + {31'd0, accept_eoe};
-
-  always_comb begin
-    state_next = state;
-    allow_next = 1'b0;
-    case (state)
-      ST_STOPPED: begin
-        if (run) begin
-          state_next = ST_RUN;
-          allow_next = 1'b1;
-        end
-      end
-      ST_RUN: begin
-        if (run) begin
-          allow_next = 1'b1;
-        end else begin
-          state_next = ST_COUNT;
-        end
-      end
-      ST_COUNT: begin
-        state_next = run ? ST_RUN : ST_LIMIT;
-        allow_next = run;
-      end
-      ST_LIMIT: begin
-        state_next = run ? ST_RUN : ST_DRAIN;
-        allow_next = run;
-      end
-      ST_DRAIN: begin
-        if (run) begin
-          state_next = ST_RUN;
-          allow_next = 1'b1;
-        end else if (events_next == limit) begin
-          state_next = ST_STOPPED;
-        end else begin
-          allow_next = 1'b1;
-        end
-      end
-      default: begin
-        state_next = ST_STOPPED;
-      end
-    endcase
-  end
+  // Track the event position of this link
+  assign in_event_next = accept ? !hit_data[47] : in_event;
+  assign eoe_seen_next = (run && !run_q) ? 1'b0 : (eoe_seen | accept_eoe);
+  assign eoe_last_next = accept_eoe ? hit_data[31:0] : eoe_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state   <= ST_STOPPED;
+      run_q    <= 1'b0;
+      in_event <= 1'b0;
+      eoe_seen <= 1'b0;
+    end else begin
+      run_q    <= run;
+      in_event <= in_event_next;
+      eoe_seen <= eoe_seen_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eoe_last <= eoe_last_next;
+  end
+
+  // Stop both links at one event ID once RUN is clear. The peer's figures
+  // are a cycle old, which can only hold this link back for a cycle, never
+  // let it run past the common event.
+  assign id_distance = eoe_last_next - peer_eoe_last;
+  assign behind_peer = peer_eoe_seen && (!eoe_seen_next || id_distance[31]);
+  assign allow_next  = run || in_event_next || behind_peer;
+
+  // Register ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ready_q <= 1'b0;
+      stopped <= 1'b1;
     end else begin
-      state   <= state_next;
       ready_q <= allow_next & !skid_valid_next;
+      stopped <= !allow_next;
     end
   end
 
-  // Restart the event count each time RUN is set
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      events    <= '0;
-      word_seen <= 1'b0;
-    end else begin
-      if (state_next == ST_RUN && state != ST_RUN) begin
-        events <= '0;
-      end else begin
-        events <= events_next;
-      end
-      if (accept) begin
-        word_seen <= !hit_data[47];
-      end
-    end
-  end
-
-  // Stop count, one cycle for each link's own figure and one for the larger
-  always_ff @(posedge clk) begin
-    if (state == ST_COUNT) begin
-      stop_events <= events + {31'd0, word_seen};
-    end
-    if (state == ST_LIMIT) begin
-      limit <= (peer_stop_events > stop_events) ? peer_stop_events : stop_events;
-    end
-  end
-
-  assign stopped = (state == ST_STOPPED);
-
-  // Accepted words, registered for the counters
+  // Register the accepted words for the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_accepted <= 1'b0;

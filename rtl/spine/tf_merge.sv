@@ -85,7 +85,7 @@ module tf_merge #(
     assign head_hit[l] = filled[l] & !head[l][35];
   end
 
-  // Event state
+  // Track the open event
   logic [1:0] grants;
   logic [8:0] hit_count;
   logic       overflow;
@@ -107,6 +107,7 @@ module tf_merge #(
   logic        out_valid;
   logic [35:0] out_data;
 
+  // Pick a hit, or close the event on two EOE heads
   assign open     = (grants != 2'd0);
   assign both_eoe = head_eoe[0] & head_eoe[1];
   assign take_hit = open & (head_hit[0] | head_hit[1]);
@@ -136,6 +137,7 @@ module tf_merge #(
   assign misaligned_out = !compare_same | carry_misaligned;
   assign close_id       = (compare_same | compare_older0) ? head[0][31:0] : head[1][31:0];
 
+  // Build the tile word
   always_comb begin
     out_valid = send_hit | close;
     if (close) begin
@@ -147,6 +149,7 @@ module tf_merge #(
     end
   end
 
+  // Count grants, hits and flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grants           <= 2'd0;
@@ -171,7 +174,7 @@ module tf_merge #(
     end
   end
 
-  // Merger output and row output registers
+  // Register the merger output and the row output
   logic        merge_valid;
   logic [35:0] merge_data;
 
@@ -190,7 +193,7 @@ module tf_merge #(
     hin_data   <= merge_data;
   end
 
-  // Drop and misaligned pulses for the counters
+  // Report drops and misaligned closes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop             <= 1'b0;

@@ -13,6 +13,7 @@ module tf_reset_ctrl (
   logic [4:0] count;
   logic done;
 
+  // Synchronize the release
   tf_sync u_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -20,6 +21,7 @@ module tf_reset_ctrl (
     .q     (synced)
   );
 
+  // Bypass the synchronizer in test mode
   assign released = scan_mode ? rst_n : synced;
 
   // Hold the core in reset for 32 cycles after release
@@ -33,11 +35,11 @@ module tf_reset_ctrl (
     end
   end
 
-  // Assertion must reach the hub registers before the next edge, so the
-  // released level is combined here rather than registered.
+  // Combine the released level without a register, so that an assertion
+  // reaches the hub registers at the next edge.
   assign core_rst_n = released & done;
 
-  // Asynchronous reset of the synchronizers, controlled from the port in test
+  // Reset the synchronizers from the port in test mode
   assign sync_rst_n = scan_mode ? rst_n : (synced & done);
 
 endmodule

@@ -117,7 +117,7 @@ module tf_spine_station #(
     end
   end
 
-  // Mergers
+  // Merge both links for each tile
   logic [1:0] left_pop;
   logic [1:0] right_pop;
   logic [1:0] drop;
@@ -193,6 +193,7 @@ module tf_spine_station #(
     bus_out_wdata     <= bus_in_wdata;
   end
 
+  // Address the tiles
   assign left_cfg_valid  = bus_out_valid && (bus_out_broadcast || bus_out_tile == 3'(LEFT));
   assign right_cfg_valid = bus_out_valid && (bus_out_broadcast || bus_out_tile == 3'(RIGHT));
   assign left_cfg_write  = bus_out_write;
@@ -241,7 +242,7 @@ module tf_spine_station #(
     end
   end
 
-  // Track chains
+  // Merge the track chains
   logic [1:0] chain_idle;
 
   tf_track_merge #(

@@ -24,7 +24,7 @@ module tf_status (
   output logic            idle
 );
 
-  // Increment of each counter, in register order
+  // Add up the increments, in register order
   logic [9:0][3:0] increment;
   logic [3:0]      drops;
 
@@ -46,7 +46,7 @@ module tf_status (
   assign increment[8] = {3'd0, events_out[0]};
   assign increment[9] = {3'd0, events_out[1]};
 
-  // Counters, each clocked only when it moves or is reset
+  // Clock each counter only when it moves or is reset
   for (genvar i = 0; i < 10; i++) begin : g_counter
     logic gclk;
 
@@ -92,6 +92,7 @@ module tf_status (
     end
   end
 
+  // Assemble STATUS
   assign status = {16'd0, tile_idle, 6'd0, !run && (&stopped), idle};
 
 endmodule

@@ -36,7 +36,7 @@ module tf_track_merge #(
   assign write_data[0]  = tile_data;
   assign write_data[1]  = up_data;
 
-  // Tile queue (0) and upstream queue (1)
+  // Queue the tile words (0) and the upstream words (1)
   for (genvar q = 0; q < 2; q++) begin : g_queue
     localparam int DEPTH = (q == 0) ? TILE_DEPTH : UP_DEPTH;
     localparam int PW    = $clog2(DEPTH);
@@ -117,6 +117,7 @@ module tf_track_merge #(
   assign pop[0] = (take_track & !pick_up) | close;
   assign pop[1] = UPSTREAM & ((take_track & pick_up) | close);
 
+  // Merge the two markers
   always_comb begin
     marker        = '0;
     marker[63]    = 1'b1;
@@ -133,6 +134,7 @@ module tf_track_merge #(
 
   assign word = close ? marker : (pick_up ? head[1] : head[0]);
 
+  // Register the output and return the credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits     <= KW'(DOWN_CREDITS);

@@ -19,6 +19,7 @@ module tf_window_match (
   assign u      = word[43:28];
   assign stamp  = word[11:0];
 
+  // Check the time window
   assign time_pass = (stamp >= time_min) && (stamp <= time_max);
 
   // Compare u with the window of each tile for this layer
