@@ -1,0 +1,143 @@
+# Ness-TF implementation
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build
+PROJECT_DIR := $(CURDIR)
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place-tile
+
+# RTL file lists, one make variable for each level
+design_files = $(shell test -f $(1) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL_FILES ?= $(call design_files,designs/tf_tile.json)
+TOP_RTL_FILES  ?= $(call design_files,designs/ness_tf.json)
+export TILE_RTL_FILES TOP_RTL_FILES
+
+# The flow's make, for one level
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+         WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
+
+# A stage runs again only when the hash of its inputs changes: its files, the
+# settings given on the command line (but the thread count) and the key of the
+# stage before. The key file is rewritten only then, so make sees a new date
+# only then.
+# $(1) level, $(2) stage, $(3) stage before, $(4) input files
+KEY_SETTINGS = $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
+
+define stage_key
+$(BUILD)/$(1)/$(2).key: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
+	@mkdir -p $$(@D)
+	@(cat $(4) $(if $(3),$(BUILD)/$(1)/$(3).key) 2>/dev/null; echo '$$(KEY_SETTINGS)') | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+CONFIG_FILES = tools/tools.mk flow/$(1)/config.mk
+TILE_SDC     = constraints/tf_tile/func.sdc
+TOP_SDC      = constraints/ness_tf/func.sdc
+
+# tile stages
+$(eval $(call stage_key,tf_tile,synth,,$(TILE_RTL_FILES) tools/synth.tcl $(TILE_SDC) $(call CONFIG_FILES,tf_tile) flow/scripts/tile_outline.tcl))
+TILE_FLOORPLAN = $(addprefix flow/scripts/,tile_macros.tcl tapcell.tcl tile_pdn.tcl scan_swap.tcl)
+TILE_PLACE     = $(addprefix flow/scripts/,tile_pins.tcl scan_stitch.tcl scan.tcl place_report.tcl) flow/flow.mk
+$(eval $(call stage_key,tf_tile,floorplan,synth,$(TILE_FLOORPLAN)))
+$(eval $(call stage_key,tf_tile,place,floorplan,$(TILE_PLACE)))
+$(eval $(call stage_key,tf_tile,abstract,place,$(TILE_SDC) flow/scripts/abstract.tcl))
+
+$(BUILD)/tf_tile/synth.done: $(BUILD)/tf_tile/synth.key
+	$(call flow,tf_tile) do-netlist do-1_synth do-outline
+	@touch $@
+
+$(BUILD)/tf_tile/floorplan.done: $(BUILD)/tf_tile/floorplan.key
+	$(call flow,tf_tile) do-floorplan
+	@touch $@
+
+$(BUILD)/tf_tile/place.done: $(BUILD)/tf_tile/place.key
+	$(call flow,tf_tile) do-place do-place-report
+	@touch $@
+
+# Each corner's view is written in a session of its own.
+$(BUILD)/tf_tile/abstract.done: $(BUILD)/tf_tile/abstract.key
+	$(call flow,tf_tile) do-abstract CORNERS=slow
+	$(call flow,tf_tile) do-abstract CORNERS=fast
+	$(call flow,tf_tile) do-abstract CORNERS=typical
+	@touch $@
+
+# top stages, on the tile's abstract
+TOP_FLOORPLAN = $(addprefix flow/scripts/,top_macros.tcl tiles.tcl top_hub.tcl tapcell.tcl top_pdn.tcl scan_swap.tcl)
+TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl top_scan_stitch.tcl scan.tcl tiles.tcl place_report.tcl) flow/flow.mk
+$(eval $(call stage_key,ness_tf,synth,,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/abstract.key))
+$(eval $(call stage_key,ness_tf,floorplan,synth,$(TOP_FLOORPLAN)))
+$(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
+
+$(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/abstract.done
+
+$(BUILD)/ness_tf/synth.done: $(BUILD)/ness_tf/synth.key
+	$(call flow,ness_tf) do-netlist do-1_synth
+	@touch $@
+
+$(BUILD)/ness_tf/floorplan.done: $(BUILD)/ness_tf/floorplan.key
+	$(call flow,ness_tf) do-floorplan
+	@touch $@
+
+$(BUILD)/ness_tf/place.done: $(BUILD)/ness_tf/place.key
+	$(call flow,ness_tf) do-place do-place-report
+	@touch $@
+
+.PHONY: synth-top floorplan-top place-top
+synth-top: $(BUILD)/ness_tf/synth.done
+floorplan-top: $(BUILD)/ness_tf/floorplan.done
+place-top: $(BUILD)/ness_tf/place.done
+
+.PHONY: synth-tile floorplan-tile place-tile abstract-tile
+synth-tile: $(BUILD)/tf_tile/synth.done
+floorplan-tile: $(BUILD)/tf_tile/floorplan.done
+place-tile: $(BUILD)/tf_tile/place.done
+abstract-tile: $(BUILD)/tf_tile/abstract.done
+
+# Early sign-off of each level, on its placed DEF, or on the top's netlist
+# where the top is not placed yet.
+.PHONY: early
+early: $(BUILD)/tf_tile/place.done $(BUILD)/ness_tf/synth.done
+	signoff run signoff/tf_tile.toml --early $(call results,tf_tile)/3_place.def
+	if [ -f $(BUILD)/ness_tf/place.done ]; then \
+	  signoff run signoff/ness_tf.toml --early $(call results,ness_tf)/3_place.def; else \
+	  signoff run signoff/ness_tf.toml --early $(call results,ness_tf)/1_2_yosys.v; fi
+
+# Equivalence of the tile's placed netlist with its RTL
+.PHONY: equivalence-tile
+equivalence-tile: $(BUILD)/tf_tile/place.done
+	$(call flow,tf_tile) do-equivalence
+
+# The tile's flow through global and detailed placement, as CI runs it
+.PHONY: ci-place-tile
+ci-place-tile: place-tile
+
+# floorplan and scan check of each placed level
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_64x256.lef fakeram_256x64.lef)
+TILE_CHAIN_REPORT = $(call reports,tf_tile)/scan_chains.txt
+
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/tf_tile/place.done
+	LEVEL=tf_tile DEF=$(call results,tf_tile)/3_place.def LEFS="$(PLATFORM_LEFS)" \
+	  $(PNR_CMD) scripts/check_floorplan.tcl
+	if [ -f $(BUILD)/ness_tf/place.done ]; then \
+	  LEVEL=ness_tf DEF=$(call results,ness_tf)/3_place.def \
+	  LEFS="$(PLATFORM_LEFS) $(BUILD)/tf_tile/views/tf_tile.lef" TILE_CHAINS="$$(cat $(TILE_CHAIN_REPORT))" \
+	  $(PNR_CMD) scripts/check_floorplan.tcl; fi
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/tf_tile $(BUILD)/ness_tf

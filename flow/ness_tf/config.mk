@@ -1,0 +1,70 @@
+# Top flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = ness_tf
+export DESIGN_NICKNAME  = ness_tf
+export RTL_FILES       ?= $(TOP_RTL_FILES)
+export VERILOG_FILES    = $(RTL_FILES)
+export SDC_FILE         = $(PROJECT_DIR)/constraints/ness_tf/func.sdc
+export SCAN_FREE        = 1
+
+# the tile's placed views
+TILE_VIEWS              = $(WORK_HOME)/../tf_tile/views
+export TILE_LEF         = $(TILE_VIEWS)/tf_tile.lef
+export SYNTH_BLACKBOXES = tf_tile
+
+# libraries
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export MACRO_SLOW_LIBS  = $(TILE_VIEWS)/tf_tile_slow.lib
+export MACRO_FAST_LIBS  = $(TILE_VIEWS)/tf_tile_fast.lib
+export ADDITIONAL_LEFS  = $(TILE_LEF)
+export ADDITIONAL_LIBS  = $(MACRO_SLOW_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+
+# DFFHQx4 has no scan twin, and the platform would overwrite a plain setting.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Floorplan from the tile's size: four rows of mirrored pairs about a spine,
+# channels between the rows and at both ends for the vertical exchange.
+TILE_SIZE              := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
+export TILE_WIDTH       = $(word 1,$(TILE_SIZE))
+export TILE_HEIGHT      = $(word 2,$(TILE_SIZE))
+export SPINE_WIDTH      = 40.176
+export ROW_CHANNEL      = 8.1
+export END_CHANNEL      = 5.4
+export CORE_MARGIN_X    = 1.296
+export CORE_MARGIN_Y    = 1.08
+export CORE_AREA        = $(shell awk 'BEGIN { \
+  w = 2 * $(TILE_WIDTH) + $(SPINE_WIDTH); h = 4 * $(TILE_HEIGHT) + 3 * $(ROW_CHANNEL) + 2 * $(END_CHANNEL); \
+  printf "%.3f %.3f %.3f %.3f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), $(CORE_MARGIN_X) + w, $(CORE_MARGIN_Y) + h }')
+export DIE_AREA         = $(shell awk 'BEGIN { split("$(CORE_AREA)", c, " "); \
+  printf "0 0 %.3f %.3f", c[3] + $(CORE_MARGIN_X), c[4] + $(CORE_MARGIN_Y) }')
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_hub.tcl
+# The stock macro placer keeps cells this far off fixed macros.
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL      = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export PDN_TCL          = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE_MODULES = tf_sync
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export IO_PLACER_H      = M4 M6
+export IO_PLACER_V      = M5 M7
+export PLACE_DENSITY    = 0.55
+export TILE_CHAINS      = 8
+
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+include $(PROJECT_DIR)/flow/flow.mk

@@ -1,0 +1,53 @@
+# Tile pin plan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set height [expr {[$die yMax] / double($dbu)}]
+set middle [expr {$height / 2}]
+set rows 16
+
+proc bits {name from to} {
+  set names {}
+  for {set i $from} {$i <= $to} {incr i} { lappend names "$name\[$i\]" }
+  return $names
+}
+
+proc span {low high} { format "%.3f-%.3f" $low $high }
+
+# Spread the partner exchange along the spine edge, each row's bits at the
+# height of that row (row 0 at the south).
+set row_height [expr {$height / $rows}]
+for {set row 0} {$row < $rows} {incr row} {
+  set low [expr {$row * $row_height}]
+  set pins [concat [bits xp_tx_data [expr {16 * $row}] [expr {16 * $row + 15}]] \
+                   [bits xp_rx_data [expr {16 * $row}] [expr {16 * $row + 15}]]]
+  set_io_pin_constraint -pin_names $pins -region left:[span $low [expr {$low + $row_height}]]
+}
+
+# Put the clock at the middle of the spine edge, and the spine's buses, the
+# partner handshake and scan around it.
+set_io_pin_constraint -pin_names clk -region left:[span [expr {$middle - 0.3}] [expr {$middle + 0.3}]]
+set central [get_ports {rst_n tile_id* hin_* tout_* cfg_* scan_* xp_tx_valid xp_tx_ovf xp_tx_ack
+                        xp_rx_valid xp_rx_ovf xp_rx_ack}]
+set_io_pin_constraint -pin_names [lmap port $central { get_name $port }] \
+  -region left:[span [expr {$middle - 9}] [expr {$middle + 9}]]
+
+# diagonal exchanges at the ends of the spine edge
+set_io_pin_constraint -pin_names [lmap port [get_ports xdn_*] { get_name $port }] \
+  -region left:[span [expr {$height - 6}] $height]
+set_io_pin_constraint -pin_names [lmap port [get_ports xds_*] { get_name $port }] \
+  -region left:[span 0 6]
+
+# Vertical exchange: each north pin faces the south pin that the tile above
+# connects to, so a column of tiles wires straight across its channels.
+set_io_pin_constraint -pin_names [lmap port [get_ports xn_*] { get_name $port }] -region top:*
+set pairs {}
+foreach {north south} {xn_tx_valid xs_rx_valid xn_tx_ovf xs_rx_ovf xn_rx_ack xs_tx_ack
+                       xn_rx_valid xs_tx_valid xn_rx_ovf xs_tx_ovf xn_tx_ack xs_rx_ack} {
+  lappend pairs $north $south
+}
+for {set i 0} {$i < 128} {incr i} {
+  lappend pairs "xn_tx_data\[$i\]" "xs_rx_data\[$i\]" "xn_rx_data\[$i\]" "xs_tx_data\[$i\]"
+}
+set_io_pin_constraint -mirrored_pins $pairs
