@@ -28,3 +28,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Tile port budgets, derived in "Ness-TF implementation", Tile port budgets
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.659]
+output_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
