@@ -75,8 +75,10 @@
       "+test=dropped_eoe",
       "+test=overflow",
       "+test=receptor_access",
-      "+test=register_map"
-    ]
+      "+test=register_map",
+      "+test=routing"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ness_tf_model.py",

@@ -63,9 +63,11 @@
       "+test=dropped_eoe",
       "+test=overflow",
       "+test=receptor_access",
-      "+test=register_map"
+      "+test=register_map",
+      "+test=routing"
     ],
-    "instance": "dut.g_tile[0].u_tile"
+    "instance": "dut.g_tile[0].u_tile",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ness_tf_model.py",

@@ -1,0 +1,1074 @@
+// Ness-TF top-level testbench
+
+`timescale 1ns / 1ps
+
+// The clock delays come from +period_ns.
+// verilator lint_off ZERODLY
+
+module ness_tf_tb;
+
+  localparam int RECORDS = 32768;
+  localparam int PHASES = 16;
+  localparam int AHB_TIMEOUT = 4000;
+  localparam int ERROR_LIMIT = 40;
+  localparam real HCLK_PERIOD_NS = 4.0;
+  localparam real SKEW_NS = 0.2;
+
+  // record tags
+  localparam logic [7:0] TAG_PHASE = 8'h01;
+  localparam logic [7:0] TAG_ACCESS = 8'h10;
+  localparam logic [7:0] TAG_POLL = 8'h11;
+  localparam logic [7:0] TAG_HIT0 = 8'h20;
+  localparam logic [7:0] TAG_HIT1 = 8'h21;
+  localparam logic [7:0] TAG_LEFT0 = 8'h22;
+  localparam logic [7:0] TAG_LEFT1 = 8'h23;
+  localparam logic [7:0] TAG_TRACK0 = 8'h30;
+  localparam logic [7:0] TAG_TRACK1 = 8'h31;
+  localparam logic [7:0] TAG_ROUTED = 8'h40;
+  localparam logic [7:0] TAG_END = 8'hFF;
+
+  // register map
+  localparam logic [15:0] ID_ADDRESS = 16'h0000;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
+  localparam logic [15:0] THRESHOLD_ADDRESS = 16'h0010;
+  localparam logic [15:0] DIST_SHIFT_ADDRESS = 16'h0014;
+  localparam logic [31:0] ID_VALUE = 32'h4E54_4601;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  function automatic logic [15:0] window_address(int tile, int layer);
+    return 16'h0100 + 16'(32 * tile + 4 * layer);
+  endfunction
+
+  function automatic logic [15:0] weight_address(int index);
+    return 16'h0200 + 16'(4 * index);
+  endfunction
+
+  function automatic logic [15:0] receptor_address(int tile, int layer, int row, int column);
+    return 16'h8000 + 16'(4 * (1024 * tile + 128 * layer + 8 * row + column));
+  endfunction
+
+  // run settings
+  string test = "";
+  real period_ns = 0.941;
+  int unsigned seed = 1;
+  real watchdog_us = 0.0;
+  longint cycle = 0;
+  int errors = 0;
+
+  // clocks, resets and ports
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic [1:0] hit_valid = '0;
+  logic [47:0] hit_data [2];
+  logic [1:0] hit_ready;
+  logic [1:0] trk_valid;
+  logic [63:0] trk_data [2];
+  logic [1:0] trk_ready = '0;
+
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = HTRANS_IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [32:0] scan_in = '0;
+  logic [32:0] scan_out;
+
+  assign hready = hreadyout;
+
+  ness_tf dut (
+    .clk        (clk),
+    .hclk       (hclk),
+    .rst_n      (rst_n),
+    .hresetn    (hresetn),
+    .hit0_valid (hit_valid[0]),
+    .hit0_data  (hit_data[0]),
+    .hit0_ready (hit_ready[0]),
+    .hit1_valid (hit_valid[1]),
+    .hit1_data  (hit_data[1]),
+    .hit1_ready (hit_ready[1]),
+    .trk0_valid (trk_valid[0]),
+    .trk0_data  (trk_data[0]),
+    .trk0_ready (trk_ready[0]),
+    .trk1_valid (trk_valid[1]),
+    .trk1_data  (trk_data[1]),
+    .trk1_ready (trk_ready[1]),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("[%0d] ERROR: %s", cycle, message);
+  endfunction
+
+  // case records
+  logic [71:0] records [RECORDS];
+  int phase_count = 0;
+  int phase_start [PHASES];
+  int phase_end [PHASES];
+  int phase_words [PHASES][2];
+  int left_words [PHASES][2];
+  int events_through [PHASES][2];
+
+  logic [63:0] expected_tracks [2][$];
+  int event_first [2][$];
+  int event_count [2][$];
+  logic [63:0] event_eoe [2][$];
+  int routed_hits [$];
+
+  task automatic load_case();
+    string path;
+    int phase;
+    int link;
+    int tracks [2];
+    logic [7:0] tag;
+    logic [63:0] payload;
+    bit ended;
+
+    path = {"tests/cases/", test, ".hex"};
+    for (int index = 0; index < RECORDS; index++)
+      records[index] = {TAG_END, 64'd0};
+    $readmemh(path, records);
+    phase = 0;
+    tracks = '{0, 0};
+    ended = 0;
+    for (int index = 0; index < RECORDS && !ended; index++) begin
+      tag = records[index][71:64];
+      payload = records[index][63:0];
+      link = int'(tag[0]);
+      case (tag)
+        TAG_PHASE: begin
+          phase = int'(payload);
+          phase_count = phase + 1;
+          phase_start[phase] = index + 1;
+          phase_words[phase] = '{0, 0};
+          left_words[phase] = '{0, 0};
+          events_through[phase] = '{event_eoe[0].size(), event_eoe[1].size()};
+        end
+        TAG_HIT0, TAG_HIT1: phase_words[phase][link]++;
+        TAG_LEFT0, TAG_LEFT1: left_words[phase][link] = int'(payload);
+        TAG_TRACK0, TAG_TRACK1: begin
+          if (payload[63]) begin
+            event_first[link].push_back(expected_tracks[link].size() - tracks[link]);
+            event_count[link].push_back(tracks[link]);
+            event_eoe[link].push_back(payload);
+            tracks[link] = 0;
+          end else begin
+            expected_tracks[link].push_back(payload);
+            tracks[link]++;
+          end
+          events_through[phase][link] = event_eoe[link].size();
+        end
+        TAG_ROUTED: routed_hits.push_back(int'(payload));
+        TAG_END: ended = 1;
+        default: ;
+      endcase
+      phase_end[phase] = index + 1;
+    end
+    if (phase_count == 0) begin
+      fail({"no case records in ", path});
+      finish_run();
+    end
+    $display("[%0d] %s: %0d phases, %0d and %0d events expected on the track links", cycle, path,
+             phase_count, event_eoe[0].size(), event_eoe[1].size());
+  endtask
+
+  // hit link drivers
+  logic [47:0] link_queue [2][$];
+  int link_accepted [2] = '{0, 0};
+  bit link_enable = 0;
+  int gap_percent = 0;
+
+  always @(posedge clk) begin
+    for (int link = 0; link < 2; link++) begin
+      if (hit_valid[link] && hit_ready[link] === 1'b1 && link_queue[link].size() != 0) begin
+        void'(link_queue[link].pop_front());
+        link_accepted[link]++;
+      end
+      if (!link_enable || link_queue[link].size() == 0) begin
+        hit_valid[link] <= 1'b0;
+      end else if (hit_valid[link] && hit_ready[link] !== 1'b1) begin
+        hit_valid[link] <= 1'b1;
+      end else if (gap_percent != 0 && $urandom_range(99) < gap_percent) begin
+        hit_valid[link] <= 1'b0;
+      end else begin
+        hit_valid[link] <= 1'b1;
+        hit_data[link] <= link_queue[link][0];
+      end
+    end
+  end
+
+  // track link monitors
+  logic [63:0] got_tracks [2][$];
+  int seen_events [2] = '{0, 0};
+  longint exit_cycle [2][$];
+  bit monitor_on = 0;
+  int ready_percent = 100;
+  bit [1:0] track_held = '0;
+  logic [63:0] track_held_data [2];
+
+  function automatic string track_text(logic [63:0] word);
+    if (word[63])
+      return $sformatf("EOE id %h count %0d overflow %b misaligned %b", word[31:0], word[55:48],
+                       word[43:40], word[32]);
+    return $sformatf("tile %0d a %0d/%0d g %0d/%0d R %0d F %h dis %b dsp %b nbr %b mis %b id %h",
+                     word[62:60], word[59:54], $signed(word[53:47]), word[46:43], $signed(word[42:36]),
+                     word[35:20], word[19:12], word[11], word[10], word[9], word[8], word[7:0]);
+  endfunction
+
+  function automatic void finish_event(int link, logic [63:0] eoe);
+    int index;
+    int missing;
+    int extra;
+    int i;
+    int j;
+    logic [63:0] want [$];
+    logic [63:0] got [$];
+
+    index = seen_events[link];
+    got = got_tracks[link];
+    got_tracks[link].delete();
+    exit_cycle[link].push_back(cycle);
+    seen_events[link]++;
+    if (index >= event_eoe[link].size()) begin
+      fail($sformatf("link %0d: unexpected event: %s after %0d tracks", link, track_text(eoe), got.size()));
+      return;
+    end
+    for (i = 0; i < event_count[link][index]; i++)
+      want.push_back(expected_tracks[link][event_first[link][index] + i]);
+    want.sort();
+    got.sort();
+    if (eoe !== event_eoe[link][index])
+      fail($sformatf("link %0d event %0d: got %s, expected %s", link, index, track_text(eoe),
+                     track_text(event_eoe[link][index])));
+    missing = 0;
+    extra = 0;
+    i = 0;
+    j = 0;
+    while (i < want.size() || j < got.size()) begin
+      if (j >= got.size() || (i < want.size() && want[i] < got[j])) begin
+        fail($sformatf("link %0d event %0d: missing track %s", link, index, track_text(want[i])));
+        missing++;
+        i++;
+      end else if (i >= want.size() || got[j] < want[i]) begin
+        fail($sformatf("link %0d event %0d: unexpected track %s", link, index, track_text(got[j])));
+        extra++;
+        j++;
+      end else begin
+        i++;
+        j++;
+      end
+    end
+    $display("[%0d] link %0d event %0d id %h: %0d tracks, %0d missing, %0d unexpected", cycle, link,
+             index, eoe[31:0], got.size(), missing, extra);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int link = 0; link < 2; link++) begin
+      if (monitor_on) begin
+        if ($isunknown(trk_valid[link]) || $isunknown(hit_ready[link]))
+          fail($sformatf("link %0d: unknown valid or ready", link));
+        if (track_held[link] && (trk_valid[link] !== 1'b1 || trk_data[link] !== track_held_data[link]))
+          fail($sformatf("track link %0d dropped or changed a word before it moved", link));
+        if (trk_valid[link] === 1'b1 && trk_ready[link]) begin
+          if (trk_data[link][63])
+            finish_event(link, trk_data[link]);
+          else
+            got_tracks[link].push_back(trk_data[link]);
+        end
+        track_held[link] = trk_valid[link] === 1'b1 && !trk_ready[link];
+        track_held_data[link] = trk_data[link];
+      end
+      trk_ready[link] <= ready_percent >= 100 || $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // ERROR responses take two cycles
+  bit ahb_previous_error = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn || !monitor_on) begin
+      ahb_previous_error = 0;
+    end else begin
+      if ($isunknown({hreadyout, hresp}))
+        fail("AHB: unknown hreadyout or hresp");
+      if (hresp === 1'b1 && hreadyout === 1'b1 && !ahb_previous_error)
+        fail("AHB: ERROR response without its first cycle");
+      if (ahb_previous_error && !(hresp === 1'b1 && hreadyout === 1'b1))
+        fail("AHB: ERROR response not completed in its second cycle");
+      ahb_previous_error = hresp === 1'b1 && hreadyout === 1'b0;
+    end
+  end
+
+  // AHB-Lite master. The tasks sample the bus at the hclk edge and drive it
+  // SKEW_NS later: Verilator lets the design see a task's nonblocking
+  // assignment at the edge that it is made on.
+  logic [31:0] register_value [int];
+
+  task automatic ahb_wait(output int waits, output logic response, output logic [31:0] rdata);
+    waits = 0;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) begin
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail($sformatf("AHB: hreadyout low for %0d cycles at %h", waits, haddr));
+        break;
+      end
+      @(posedge hclk);
+    end
+    response = hresp;
+    rdata = hrdata;
+    #(SKEW_NS);
+  endtask
+
+  // step to just after an hclk edge, where a transfer may start
+  task automatic ahb_align();
+    @(posedge hclk);
+    #(SKEW_NS);
+  endtask
+
+  task automatic ahb_address(input logic write, input logic [15:0] address, input logic [2:0] size = 3'd2,
+                             input logic [1:0] trans = HTRANS_NONSEQ, input logic select = 1'b1);
+    hsel = select;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    htrans = trans;
+  endtask
+
+  task automatic ahb_release();
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              output logic response, output logic [31:0] rdata, output int waits);
+    int address_waits;
+    logic ignored_response;
+    logic [31:0] ignored_rdata;
+    ahb_align();
+    ahb_address(write, address);
+    ahb_wait(address_waits, ignored_response, ignored_rdata);
+    ahb_release();
+    hwdata = data;
+    ahb_wait(waits, response, rdata);
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    logic response;
+    int waits;
+    ahb_transfer(1'b0, address, 32'd0, response, data, waits);
+    if (response !== 1'b0)
+      fail($sformatf("AHB: read of %h ended with ERROR", address));
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic response;
+    logic [31:0] ignored;
+    int waits;
+    ahb_transfer(1'b1, address, data, response, ignored, waits);
+    if (response !== 1'b0)
+      fail($sformatf("AHB: write of %h to %h ended with ERROR", data, address));
+  endtask
+
+  function automatic string access_kind(logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(logic response);
+    if (response)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // access records
+  task automatic drive_record(logic [63:0] payload);
+    ahb_address(payload[48], payload[47:32], payload[51:49], payload[54:53], !payload[56]);
+  endtask
+
+  function automatic void check_access(logic [63:0] payload, logic response, logic [31:0] rdata, int waits);
+    logic [15:0] address;
+    address = payload[47:32];
+    if (payload[56])
+      return;
+    if (payload[54:53] != HTRANS_NONSEQ) begin
+      if (waits != 0 || response !== 1'b0)
+        fail($sformatf("AHB: transfer of type %b at %h took %0d wait states, response %b",
+                       payload[54:53], address, waits, response));
+      return;
+    end
+    if (response !== payload[52])
+      fail($sformatf("AHB: %s of %h size %0d ended %s, expected %s", access_kind(payload[48]), address,
+                     payload[51:49], response_name(response), response_name(payload[52])));
+    else if (payload[55] && rdata !== payload[31:0])
+      fail($sformatf("AHB: read of %h returned %h, expected %h", address, rdata, payload[31:0]));
+    if (response === 1'b0 && !payload[48])
+      register_value[int'(address)] = rdata;
+  endfunction
+
+  // +ahb_single leaves an idle cycle between transfers, to tell pipelining faults from others
+  bit ahb_single = 0;
+
+  task automatic run_burst(int first, int last);
+    int waits;
+    logic response;
+    logic [31:0] rdata;
+    logic [63:0] previous;
+    ahb_align();
+    if (ahb_single) begin
+      for (int index = first; index < last; index++) begin
+        previous = records[index][63:0];
+        drive_record(previous);
+        ahb_wait(waits, response, rdata);
+        ahb_release();
+        hwdata = previous[31:0];
+        ahb_wait(waits, response, rdata);
+        check_access(previous, response, rdata, waits);
+      end
+      return;
+    end
+    drive_record(records[first][63:0]);
+    ahb_wait(waits, response, rdata);
+    for (int index = first + 1; index <= last; index++) begin
+      previous = records[index - 1][63:0];
+      hwdata = previous[31:0];
+      if (index < last)
+        drive_record(records[index][63:0]);
+      else
+        ahb_release();
+      ahb_wait(waits, response, rdata);
+      check_access(previous, response, rdata, waits);
+    end
+  endtask
+
+  realtime retry_done_time;
+  int retry_errors;
+
+  task automatic run_retry(logic [63:0] payload);
+    logic response;
+    logic [31:0] rdata;
+    int waits;
+    retry_errors = 0;
+    forever begin
+      ahb_transfer(payload[48], payload[47:32], payload[31:0], response, rdata, waits);
+      if (response === 1'b0)
+        break;
+      retry_errors++;
+      if (retry_errors > 5000) begin
+        fail($sformatf("AHB: access to %h refused %0d times", payload[47:32], retry_errors));
+        break;
+      end
+    end
+    retry_done_time = $realtime;
+    check_access(payload, response, rdata, waits);
+    $display("[%0d] access to %h served after %0d ERROR responses, %0d wait states", cycle,
+             payload[47:32], retry_errors, waits);
+  endtask
+
+  task automatic run_poll(logic [63:0] payload);
+    logic [31:0] value;
+    int tries;
+    for (tries = 0; tries < 1000; tries++) begin
+      ahb_read(payload[47:32], value);
+      if ((value & {16'd0, payload[63:48]}) == payload[31:0])
+        break;
+      repeat (8) @(posedge hclk);
+    end
+    if (tries == 1000)
+      fail($sformatf("poll of %h: last value %h, expected %h under mask %h", payload[47:32], value,
+                     payload[31:0], payload[63:48]));
+  endtask
+
+  task automatic run_accesses(int phase);
+    int index;
+    int last;
+    int count;
+    index = phase_start[phase];
+    count = 0;
+    while (index < phase_end[phase]) begin
+      if (records[index][71:64] == TAG_ACCESS && records[index][57]) begin
+        run_retry(records[index][63:0]);
+        index++;
+        count++;
+      end else if (records[index][71:64] == TAG_ACCESS) begin
+        last = index;
+        while (last < phase_end[phase] && records[last][71:64] == TAG_ACCESS && !records[last][57])
+          last++;
+        run_burst(index, last);
+        count += last - index;
+        index = last;
+      end else if (records[index][71:64] == TAG_POLL) begin
+        run_poll(records[index][63:0]);
+        index++;
+      end else begin
+        index++;
+      end
+    end
+    if (count != 0)
+      $display("[%0d] phase %0d: %0d register accesses done", cycle, phase, count);
+  endtask
+
+  // traffic
+  task automatic start_traffic(int phase);
+    for (int index = phase_start[phase]; index < phase_end[phase]; index++) begin
+      if (records[index][71:64] == TAG_HIT0)
+        link_queue[0].push_back(records[index][47:0]);
+      else if (records[index][71:64] == TAG_HIT1)
+        link_queue[1].push_back(records[index][47:0]);
+    end
+    link_enable = 1;
+    if (phase_words[phase][0] + phase_words[phase][1] != 0)
+      $display("[%0d] phase %0d: %0d and %0d words queued on the hit links", cycle, phase,
+               phase_words[phase][0], phase_words[phase][1]);
+  endtask
+
+  function automatic bit phase_done(int phase);
+    return seen_events[0] >= events_through[phase][0] && seen_events[1] >= events_through[phase][1]
+        && link_queue[0].size() <= left_words[phase][0] && link_queue[1].size() <= left_words[phase][1];
+  endfunction
+
+  task automatic wait_phase(int phase);
+    longint limit;
+    longint waited;
+    int events;
+    events = events_through[phase][0] - seen_events[0];
+    limit = 20000 + 40 * (longint'(phase_words[phase][0]) + longint'(phase_words[phase][1]))
+          + 4000 * longint'(events);
+    waited = 0;
+    while (!phase_done(phase) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!phase_done(phase)) begin
+      fail($sformatf("phase %0d not done after %0d cycles: events %0d/%0d and %0d/%0d, %s",
+                     phase, waited, seen_events[0], events_through[phase][0], seen_events[1],
+                     events_through[phase][1],
+                     $sformatf("words left %0d/%0d and %0d/%0d", link_queue[0].size(), left_words[phase][0],
+                               link_queue[1].size(), left_words[phase][1])));
+      return;
+    end
+    if (left_words[phase][0] + left_words[phase][1] == 0)
+      return;
+
+    // check that the stopped links take nothing more
+    repeat (300) begin
+      @(posedge clk);
+      for (int link = 0; link < 2; link++)
+        if (link_queue[link].size() != left_words[phase][link] || hit_ready[link] !== 1'b0) begin
+          fail($sformatf("link %0d keeps accepting after the common stop event: %0d words left, expected %0d",
+                         link, link_queue[link].size(), left_words[phase][link]));
+          return;
+        end
+    end
+    $display("[%0d] phase %0d: both links hold ready low with %0d and %0d words offered", cycle, phase,
+             left_words[phase][0], left_words[phase][1]);
+  endtask
+
+  task automatic do_phase(int phase);
+    run_accesses(phase);
+    start_traffic(phase);
+    wait_phase(phase);
+  endtask
+
+  task automatic run_phases(int first, int last);
+    for (int phase = first; phase <= last; phase++)
+      do_phase(phase);
+  endtask
+
+  task automatic wait_accepted(int link, int count);
+    longint waited;
+    waited = 0;
+    while (link_accepted[link] < count && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (link_accepted[link] < count)
+      fail($sformatf("link %0d took %0d words, expected at least %0d", link, link_accepted[link], count));
+  endtask
+
+  // wait for a track word on its link, once some events have left
+  task automatic wait_track_word(int link, int events);
+    longint waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(seen_events[link] >= events && trk_valid[link] === 1'b1) && waited < 200000);
+    if (waited >= 200000)
+      fail($sformatf("no track word on link %0d after %0d events", link, events));
+  endtask
+
+  // resets
+  bit reset_watch = 0;
+  realtime reset_rise_time;
+
+  task automatic watch_reset_outputs(int skip);
+    repeat (skip) @(posedge clk);
+    while (reset_watch) begin
+      @(negedge clk);
+      if (reset_watch && (hit_ready !== 2'b00 || trk_valid !== 2'b00))
+        fail($sformatf("core reset: hit ready %b, track valid %b", hit_ready, trk_valid));
+    end
+  endtask
+
+  // drop the rest of the traffic of a phase that a core reset cut off
+  task automatic abandon_traffic(int phase);
+    logic [63:0] want [$];
+    logic [63:0] word;
+    int index;
+    link_enable = 0;
+    for (int link = 0; link < 2; link++) begin
+      link_queue[link].delete();
+      index = seen_events[link];
+      want.delete();
+      if (index < event_eoe[link].size())
+        for (int i = 0; i < event_count[link][index]; i++)
+          want.push_back(expected_tracks[link][event_first[link][index] + i]);
+      foreach (got_tracks[link][i]) begin
+        word = got_tracks[link][i];
+        if (!(word inside {want}))
+          fail($sformatf("link %0d: track of an event cut by the reset is wrong: %s", link, track_text(word)));
+      end
+      $display("[%0d] core reset: link %0d had sent %0d of the %0d events of phase %0d and %0d tracks of the next",
+               cycle, link, seen_events[link] - (phase > 0 ? events_through[phase - 1][link] : 0),
+               events_through[phase][link] - (phase > 0 ? events_through[phase - 1][link] : 0), phase,
+               got_tracks[link].size());
+      got_tracks[link].delete();
+      if (seen_events[link] < events_through[phase][link])
+        seen_events[link] = events_through[phase][link];
+    end
+    track_held = '0;
+  endtask
+
+  // assert rst_n between clock edges; returns once the first edge has acted
+  task automatic core_reset_start(int low_cycles, int phase);
+    reset_watch = 1;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    $display("[%0d] rst_n falls for %0d clk cycles", cycle, low_cycles);
+    fork
+      watch_reset_outputs(1);
+      begin
+        repeat (low_cycles) @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+        reset_rise_time = $realtime;
+      end
+    join_none
+    @(posedge clk);
+    @(negedge clk);
+    abandon_traffic(phase);
+  endtask
+
+  // the first access of the next phase is retried until the core serves it
+  task automatic core_reset_finish(int phase);
+    repeat (4) @(posedge hclk);
+    do_phase(phase);
+    if (retry_errors == 0)
+      fail("no register access ended with ERROR during the core reset");
+    if (retry_done_time < reset_rise_time + 32 * period_ns)
+      fail($sformatf("register access served %0.1f ns after rst_n rose, before 32 clk cycles",
+                     retry_done_time - reset_rise_time));
+    $display("[%0d] core served again %0.1f ns after rst_n rose", cycle, retry_done_time - reset_rise_time);
+    reset_watch = 0;
+  endtask
+
+  // cut an AHB transfer with a fabric reset after `delay` data-phase cycles, then start the next
+  // transfer in the first hclk cycle after the release
+  task automatic fabric_reset_during(input logic cut_write, input logic [15:0] cut_address,
+                                     input logic [31:0] cut_data, input int delay, input int low_cycles,
+                                     input logic next_write, input logic [15:0] next_address,
+                                     input logic [31:0] next_data, output bit cut_done,
+                                     output logic cut_response, output logic next_response,
+                                     output logic [31:0] next_rdata);
+    int waits;
+    logic response;
+    logic [31:0] rdata;
+    ahb_align();
+    ahb_address(cut_write, cut_address);
+    ahb_wait(waits, response, rdata);
+    ahb_release();
+    hwdata = cut_data;
+    cut_done = 0;
+    cut_response = 1'b0;
+    for (int i = 0; i < delay && !cut_done; i++) begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1) begin
+        cut_done = 1;
+        cut_response = hresp;
+      end
+      #(SKEW_NS);
+    end
+    hresetn = 1'b0;
+    repeat (low_cycles) @(posedge hclk);
+    #(SKEW_NS);
+    hresetn = 1'b1;
+    ahb_address(next_write, next_address);
+    @(posedge hclk);
+    if (hreadyout !== 1'b1) begin
+      fail("AHB: the slave did not take a transfer in the first cycle after the fabric reset");
+      while (hreadyout !== 1'b1)
+        @(posedge hclk);
+    end
+    #(SKEW_NS);
+    ahb_release();
+    hwdata = next_data;
+    ahb_wait(waits, next_response, next_rdata);
+    if (waits == 0)
+      fail("AHB: access after a fabric reset took no wait state");
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    reset_watch = 1;
+    fork
+      watch_reset_outputs(2);
+    join_none
+    repeat (12) @(posedge clk);
+    @(posedge hclk);
+    #(SKEW_NS);
+    hresetn = 1'b1;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    monitor_on = 1;
+    run_retry({8'd0, 1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, 1'b0, ID_ADDRESS, ID_VALUE});
+    reset_watch = 0;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint first_exit;
+    longint last_exit;
+    longint hits;
+    int first;
+    int last;
+    do_phase(0);
+    do_phase(1);
+
+    // throughput between the exits of events 0 and 8
+    first = 0;
+    last = 8;
+    if (routed_hits.size() <= last || exit_cycle[0].size() <= last || exit_cycle[1].size() <= last) begin
+      fail("workload: too few events for the throughput window");
+    end else begin
+      first_exit = exit_cycle[0][first] > exit_cycle[1][first] ? exit_cycle[0][first] : exit_cycle[1][first];
+      last_exit = exit_cycle[0][last] > exit_cycle[1][last] ? exit_cycle[0][last] : exit_cycle[1][last];
+      hits = 0;
+      for (int event_index = first + 1; event_index <= last; event_index++)
+        hits += longint'(routed_hits[event_index]);
+      $display("[%0d] %0d routed hits of events %0d to %0d in %0d cycles", cycle, hits, first + 1, last,
+               last_exit - first_exit);
+      $display("FIGURE routed_hits_per_kcycle %0d", hits * 1000 / (last_exit - first_exit));
+    end
+    do_phase(2);
+  endtask
+
+  task automatic run_core_reset();
+    gap_percent = 20;
+    ready_percent = 70;
+    do_phase(0);
+    start_traffic(1);
+    wait_track_word(0, 2);
+    core_reset_start(40, 1);
+    core_reset_finish(2);
+    run_phases(3, phase_count - 1);
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] previous_value;
+    logic [31:0] cut_value;
+    logic [31:0] read_value;
+    logic [31:0] next_value;
+    logic cut_response;
+    logic next_response;
+    bit cut_done;
+    logic cut_write;
+    logic [15:0] cut_address;
+    logic [15:0] next_address;
+    logic [31:0] cut_data;
+    logic [31:0] next_data;
+    string outcome;
+
+    gap_percent = 20;
+    ready_percent = 80;
+    do_phase(0);
+    start_traffic(1);
+    // layers 5 and 7 carry no hits in this run, so their windows are free to change
+    for (int delay = 0; delay < 10; delay++) begin
+      repeat (20) @(posedge hclk);
+      cut_write = delay % 3 != 2;
+      cut_address = window_address(delay % 8, delay % 2 == 0 ? 5 : 7);
+      next_address = window_address((delay + 3) % 8, delay % 2 == 0 ? 7 : 5);
+      cut_data = 32'h5A00_0000 | 32'(delay << 8) | 32'(delay);
+      next_data = 32'h3C00_0000 | 32'(delay << 12) | 32'(delay);
+      ahb_read(cut_address, previous_value);
+      fabric_reset_during(cut_write, cut_address, cut_data, delay, 3, 1'b1, next_address, next_data, cut_done,
+                          cut_response, next_response, next_value);
+      if (next_response !== 1'b0)
+        fail($sformatf("fabric reset: write in the first cycle after release ended with ERROR"));
+      ahb_read(cut_address, cut_value);
+      if (cut_write && !(cut_value == previous_value || cut_value == cut_data))
+        fail($sformatf("fabric reset: cut write left %h = %h, expected %h or %h", cut_address, cut_value,
+                       previous_value, cut_data));
+      if (cut_write && cut_done && cut_response === 1'b0 && cut_value != cut_data)
+        fail($sformatf("fabric reset: write to %h ended OKAY but was not done", cut_address));
+      if (!cut_write && cut_value != previous_value)
+        fail($sformatf("fabric reset: cut read changed %h", cut_address));
+      ahb_read(next_address, read_value);
+      if (read_value != next_data)
+        fail($sformatf("fabric reset: write after release left %h = %h, expected %h", next_address, read_value,
+                       next_data));
+      if (cut_done)
+        outcome = "ended before the reset";
+      else if (!cut_write)
+        outcome = "cut";
+      else if (cut_value == cut_data)
+        outcome = "done";
+      else
+        outcome = "not done";
+      $display("[%0d] fabric reset %0d data-phase cycles into a %s of %h: %s", cycle, delay,
+               access_kind(cut_write), cut_address, outcome);
+    end
+    wait_phase(1);
+    do_phase(2);
+  endtask
+
+  task automatic run_reset_pulses();
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic cut_response;
+    logic next_response;
+    bit cut_done;
+    int cut_count;
+    int waits;
+
+    gap_percent = 10;
+    ready_percent = 60;
+    do_phase(0);
+
+    // one-cycle fabric reset during a read, core running
+    start_traffic(1);
+    wait_accepted(0, phase_words[1][0] / 2);
+    ahb_read(DIST_SHIFT_ADDRESS, expected);
+    fabric_reset_during(1'b0, THRESHOLD_ADDRESS, 32'd0, 2, 1, 1'b0, DIST_SHIFT_ADDRESS, 32'd0, cut_done,
+                        cut_response, next_response, value);
+    if (next_response !== 1'b0 || value != expected)
+      fail($sformatf("fabric reset pulse: next read returned %h response %b, expected %h", value,
+                     next_response, expected));
+    $display("[%0d] one-cycle fabric reset during a read: next read served", cycle);
+    wait_phase(1);
+
+    // one-cycle core reset during a write
+    start_traffic(2);
+    wait_track_word(0, events_through[1][0] + 1);
+    ahb_align();
+    ahb_address(1'b1, window_address(0, 7));
+    ahb_wait(waits, cut_response, value);
+    ahb_release();
+    hwdata = 32'h1234_5678;
+    fork
+      core_reset_start(1, 2);
+      ahb_wait(waits, cut_response, value);
+    join
+    $display("[%0d] write cut by the core reset ended %s", cycle, response_name(cut_response));
+    core_reset_finish(3);
+
+    // stale acknowledge: a receptor read on the far tile row cut by a fabric reset pulse
+    for (int index = 0; index < 16; index++)
+      ahb_write(weight_address(index), 32'h40 + 32'(index));
+    cut_count = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      fabric_reset_during(1'b0, receptor_address(7, 0, 15, delay % 8), 32'd0, delay, 1, 1'b0,
+                          weight_address(delay), 32'd0, cut_done, cut_response, next_response, value);
+      cut_count += int'(!cut_done);
+      if (next_response !== 1'b0 || value != 32'h40 + 32'(delay))
+        fail($sformatf("stale acknowledge: WEIGHT[%0d] read %h response %b after a fabric reset %0d cycles into a receptor read",
+                       delay, value, next_response, delay));
+      ahb_read(receptor_address(7, 0, 15, delay % 8), value);
+      if (!register_value.exists(int'(receptor_address(7, 0, 15, delay % 8))) ||
+          value != register_value[int'(receptor_address(7, 0, 15, delay % 8))])
+        fail($sformatf("receptor %h reads %h after the fabric reset", receptor_address(7, 0, 15, delay % 8),
+                       value));
+    end
+    $display("[%0d] stale acknowledge: %0d of 16 receptor reads cut by a fabric reset pulse", cycle, cut_count);
+    run_phases(4, phase_count - 1);
+  endtask
+
+  // receptor accesses end with ERROR until STATUS.IDLE rises
+  task automatic drain_check(logic [15:0] address);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic response;
+    int waits;
+    int refused;
+    refused = 0;
+    for (int tries = 0; tries < 4000; tries++) begin
+      ahb_read(STATUS_ADDRESS, status);
+      ahb_transfer(1'b0, address, 32'd0, response, value, waits);
+      if (response === 1'b0) begin
+        ahb_read(STATUS_ADDRESS, status);
+        if (status[0] !== 1'b1)
+          fail("receptor read accepted while STATUS.IDLE is clear");
+        $display("[%0d] receptor read accepted after %0d refusals, STATUS %h", cycle, refused, status);
+        return;
+      end
+      if (status[0] === 1'b1)
+        fail($sformatf("receptor read refused although STATUS %h shows IDLE", status));
+      refused++;
+    end
+    fail("receptor read never accepted after RUN was cleared");
+  endtask
+
+  // clear RUN with the links at different events, then let them end on one event ID
+  task automatic stop_links(int phase);
+    logic [31:0] status;
+    run_accesses(phase);
+    ahb_read(STATUS_ADDRESS, status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("STATUS %h while an event is open and RUN was just cleared", status));
+    start_traffic(phase);
+    while (link_queue[0].size() > left_words[phase][0] || link_queue[1].size() > left_words[phase][1])
+      @(posedge clk);
+    drain_check(receptor_address(7, 0, 0, 0));
+    wait_phase(phase);
+  endtask
+
+  task automatic run_receptor_access();
+    gap_percent = 25;
+    ready_percent = 90;
+    run_phases(0, 1);
+    stop_links(2);
+    run_phases(3, 4);
+    stop_links(5);
+    run_phases(6, 7);
+    stop_links(8);
+    run_phases(9, phase_count - 1);
+  endtask
+
+  task automatic run_generic(int gap, int ready);
+    gap_percent = gap;
+    ready_percent = ready;
+    run_phases(0, phase_count - 1);
+  endtask
+
+  task automatic finish_run();
+    repeat (300) @(posedge clk);
+    for (int link = 0; link < 2; link++) begin
+      if (seen_events[link] != event_eoe[link].size())
+        fail($sformatf("link %0d: %0d events seen, %0d expected", link, seen_events[link], event_eoe[link].size()));
+      if (got_tracks[link].size() != 0)
+        fail($sformatf("link %0d: %0d track words without their EOE word", link, got_tracks[link].size()));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  task automatic clock_loop();
+    real low;
+    real high;
+    low = $floor(period_ns * 500.0) / 1000.0;
+    high = period_ns - low;
+    forever begin
+      #(low);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic hclk_loop();
+    #1.3;
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    ahb_single = $test$plusargs("ahb_single");
+    void'($urandom(seed));
+    case (test)
+      "workload": watchdog_us = 200.0;
+      default: watchdog_us = 150.0;
+    endcase
+    $display("[0] test %s, clk period %0.3f ns, hclk period %0.1f ns, seed %0d", test, period_ns, HCLK_PERIOD_NS,
+             seed);
+    load_case();
+    fork
+      clock_loop();
+      hclk_loop();
+    join_none
+    power_on_reset();
+    case (test)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "reset_pulses": run_reset_pulses();
+      "prompt_tracks": run_generic(30, 50);
+      "sparse_events": run_generic(30, 50);
+      "dropped_eoe": run_generic(40, 60);
+      "overflow": run_generic(10, 80);
+      "receptor_access": run_receptor_access();
+      "register_map": run_generic(0, 100);
+      "routing": run_generic(50, 40);
+      default: fail({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (watchdog_us > 0.0);
+    #(watchdog_us * 1000.0);
+    $display("[%0d] ERROR: watchdog: run %s did not end within %0.0f us", cycle, test, watchdog_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
