@@ -254,9 +254,9 @@ Registers
 ---------
 
 The registers are 32-bit words in the ``hclk`` AHB-Lite space. Only word
-accesses (``hsize`` = 2) to aligned addresses are supported. A byte or
-half-word access, an unaligned address, or an address that is not listed
-ends with an ERROR response. A write to a read-only register is ignored and
+accesses (``hsize`` = 2) to aligned addresses are supported. Any other
+``hsize``, an unaligned address, or an address that is not listed ends with
+an ERROR response. A write to a read-only register is ignored and
 ends OKAY. ``IDLE`` and ``BUSY`` transfers end OKAY with no wait state.
 Every register lives in the core, so every access takes wait states while it
 crosses to ``clk`` and back.
@@ -346,9 +346,11 @@ Throughput and latency
 A tile evaluates one hit against its 128 cells in 8 cycles (16 lanes), or 16
 cycles with 8 lanes. With hits spread evenly over the tiles, the array
 therefore takes one routed hit per cycle. A routed hit is one hit delivered
-to one tile. A hit reaches its tile's hit buffer 8 cycles after the link
-input register takes it, on every tile, when no queue is full. Edge values
-reach the neighbour tile within 4 cycles of being sent.
+to one tile. Latencies are counted as cycles of the pipeline, with the cycle
+in which the link input register holds the hit as cycle 1. The hit is
+written into its tile's hit buffer in cycle 8, on every tile, when no queue
+is full. An edge transfer is in the sender's transmit register in cycle 1
+and in the receiver's register in cycle 2, on every link (at most 4).
 
 Tile ports
 ----------
@@ -402,7 +404,7 @@ word in every cycle and never holds one back.
 Tile output
 ^^^^^^^^^^^
 
-The tile starts with 4 credits and sends a word only while it holds one.
+The tile starts with 2 credits and sends a word only while it holds one.
 For each event that it closes it sends its track words and then its EOE
 marker, in the EOE word format, with its own track count, its overflow flag
 at bit ``40 + row``, the misaligned flag and the event ID.
