@@ -46,64 +46,102 @@ CONFIG_FILES = tools/tools.mk flow/$(1)/config.mk
 TILE_SDC     = constraints/tf_tile/func.sdc
 TOP_SDC      = constraints/ness_tf/func.sdc
 
+# One stage of the flow's make, for a level: $(1) level, $(2) stage, $(3) targets
+define flow_stage
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).key
+	$$(call flow,$(1)) $(3)
+	@touch $$@
+endef
+
+# Stop after detailed routing when the router left violations.
+route_clean = @test ! -s $(call reports,$(1))/5_route_drc.rpt || \
+  { echo "$(1): detailed routing left violations, see $(call reports,$(1))/5_route_drc.rpt"; exit 1; }
+
+ROUTE_TARGETS = do-5_2_route
+FINAL_TARGETS = do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
 # tile stages
 $(eval $(call stage_key,tf_tile,synth,,$(TILE_RTL_FILES) tools/synth.tcl $(TILE_SDC) $(call CONFIG_FILES,tf_tile) flow/scripts/tile_outline.tcl))
 TILE_FLOORPLAN = $(addprefix flow/scripts/,tile_macros.tcl tapcell.tcl tile_pdn.tcl scan_swap.tcl)
-TILE_PLACE     = $(addprefix flow/scripts/,tile_pins.tcl scan_stitch.tcl scan.tcl place_report.tcl) flow/flow.mk
+TILE_PLACE     = $(addprefix flow/scripts/,tile_pins.tcl scan_stitch.tcl scan.tcl place_repair.tcl place_report.tcl) tools/pnr.tcl flow/flow.mk
+TILE_CTS       = $(addprefix flow/scripts/,tile_cts.tcl cts_repair.tcl)
 $(eval $(call stage_key,tf_tile,floorplan,synth,$(TILE_FLOORPLAN)))
 $(eval $(call stage_key,tf_tile,place,floorplan,$(TILE_PLACE)))
-$(eval $(call stage_key,tf_tile,abstract,place,$(TILE_SDC) flow/scripts/abstract.tcl))
+$(eval $(call stage_key,tf_tile,cts,place,$(TILE_CTS)))
+$(eval $(call stage_key,tf_tile,grt,cts,flow/scripts/route_gate.tcl))
+$(eval $(call stage_key,tf_tile,route,grt,))
+$(eval $(call stage_key,tf_tile,final,route,))
+$(eval $(call stage_key,tf_tile,gds,final,))
+$(eval $(call stage_key,tf_tile,views,final,$(TILE_SDC) flow/scripts/views.tcl))
 
-$(BUILD)/tf_tile/synth.done: $(BUILD)/tf_tile/synth.key
-	$(call flow,tf_tile) do-netlist do-1_synth do-outline
-	@touch $@
+$(eval $(call flow_stage,tf_tile,synth,do-netlist do-1_synth do-outline))
+$(eval $(call flow_stage,tf_tile,floorplan,do-floorplan))
+$(eval $(call flow_stage,tf_tile,place,do-place do-place-report))
+$(eval $(call flow_stage,tf_tile,cts,do-cts))
+$(eval $(call flow_stage,tf_tile,grt,do-5_1_grt))
+$(eval $(call flow_stage,tf_tile,final,$(FINAL_TARGETS)))
+$(eval $(call flow_stage,tf_tile,gds,do-gds))
 
-$(BUILD)/tf_tile/floorplan.done: $(BUILD)/tf_tile/floorplan.key
-	$(call flow,tf_tile) do-floorplan
-	@touch $@
-
-$(BUILD)/tf_tile/place.done: $(BUILD)/tf_tile/place.key
-	$(call flow,tf_tile) do-place do-place-report
+$(BUILD)/tf_tile/route.done: $(BUILD)/tf_tile/route.key
+	$(call flow,tf_tile) $(ROUTE_TARGETS)
+	$(call route_clean,tf_tile)
 	@touch $@
 
 # Each corner's view is written in a session of its own.
-$(BUILD)/tf_tile/abstract.done: $(BUILD)/tf_tile/abstract.key
-	$(call flow,tf_tile) do-abstract CORNERS=slow
-	$(call flow,tf_tile) do-abstract CORNERS=fast
-	$(call flow,tf_tile) do-abstract CORNERS=typical
+$(BUILD)/tf_tile/views.done: $(BUILD)/tf_tile/views.key
+	$(call flow,tf_tile) do-views CORNERS=slow
+	$(call flow,tf_tile) do-views CORNERS=fast
+	$(call flow,tf_tile) do-views CORNERS=typical
 	@touch $@
 
-# top stages, on the tile's abstract
+# top stages, on the routed tile's views
 TOP_FLOORPLAN = $(addprefix flow/scripts/,top_macros.tcl tiles.tcl top_hub.tcl tapcell.tcl top_pdn.tcl scan_swap.tcl)
-TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl top_scan_stitch.tcl scan.tcl tiles.tcl place_report.tcl) flow/flow.mk
-$(eval $(call stage_key,ness_tf,synth,,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/abstract.key))
+TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl top_scan_stitch.tcl scan.tcl tiles.tcl top_repeaters.tcl \
+                  top_long_nets.tcl place_repair.tcl place_report.tcl) tools/pnr.tcl flow/flow.mk
+TOP_CTS       = $(addprefix flow/scripts/,top_clock.tcl tiles.tcl cts_repair.tcl)
+$(eval $(call stage_key,ness_tf,synth,,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/views.key))
 $(eval $(call stage_key,ness_tf,floorplan,synth,$(TOP_FLOORPLAN)))
 $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
+$(eval $(call stage_key,ness_tf,cts,place,$(TOP_CTS)))
+$(eval $(call stage_key,ness_tf,grt,cts,flow/scripts/route_gate.tcl))
+$(eval $(call stage_key,ness_tf,route,grt,))
+$(eval $(call stage_key,ness_tf,final,route,))
+$(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key))
 
-$(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/abstract.done
+$(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done
+$(BUILD)/ness_tf/gds.key: $(BUILD)/tf_tile/gds.done
 
-$(BUILD)/ness_tf/synth.done: $(BUILD)/ness_tf/synth.key
-	$(call flow,ness_tf) do-netlist do-1_synth
+$(eval $(call flow_stage,ness_tf,synth,do-netlist do-1_synth))
+$(eval $(call flow_stage,ness_tf,floorplan,do-floorplan))
+$(eval $(call flow_stage,ness_tf,place,do-place do-place-report))
+$(eval $(call flow_stage,ness_tf,cts,do-cts))
+$(eval $(call flow_stage,ness_tf,grt,do-5_1_grt))
+$(eval $(call flow_stage,ness_tf,final,$(FINAL_TARGETS)))
+$(eval $(call flow_stage,ness_tf,gds,do-gds))
+
+$(BUILD)/ness_tf/route.done: $(BUILD)/ness_tf/route.key
+	$(call flow,ness_tf) $(ROUTE_TARGETS)
+	$(call route_clean,ness_tf)
 	@touch $@
 
-$(BUILD)/ness_tf/floorplan.done: $(BUILD)/ness_tf/floorplan.key
-	$(call flow,ness_tf) do-floorplan
-	@touch $@
-
-$(BUILD)/ness_tf/place.done: $(BUILD)/ness_tf/place.key
-	$(call flow,ness_tf) do-place do-place-report
-	@touch $@
-
-.PHONY: synth-top floorplan-top place-top
-synth-top: $(BUILD)/ness_tf/synth.done
-floorplan-top: $(BUILD)/ness_tf/floorplan.done
-place-top: $(BUILD)/ness_tf/place.done
-
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile gds-tile views-tile
 synth-tile: $(BUILD)/tf_tile/synth.done
 floorplan-tile: $(BUILD)/tf_tile/floorplan.done
 place-tile: $(BUILD)/tf_tile/place.done
-abstract-tile: $(BUILD)/tf_tile/abstract.done
+cts-tile: $(BUILD)/tf_tile/cts.done
+grt-tile: $(BUILD)/tf_tile/grt.done
+route-tile: $(BUILD)/tf_tile/final.done
+gds-tile: $(BUILD)/tf_tile/gds.done
+views-tile: $(BUILD)/tf_tile/views.done
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top
+synth-top: $(BUILD)/ness_tf/synth.done
+floorplan-top: $(BUILD)/ness_tf/floorplan.done
+place-top: $(BUILD)/ness_tf/place.done
+cts-top: $(BUILD)/ness_tf/cts.done
+grt-top: $(BUILD)/ness_tf/grt.done
+route-top: $(BUILD)/ness_tf/final.done
+gds-top: $(BUILD)/ness_tf/gds.done
 
 # Early sign-off of each level, on its placed DEF, or on the top's netlist
 # where the top is not placed yet.
@@ -141,3 +179,8 @@ check-floorplan: $(BUILD)/tf_tile/place.done
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/tf_tile $(BUILD)/ness_tf
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	scripts/run_models.sh

@@ -265,6 +265,8 @@ ruleset l : Link do
     & forall t : Tile do addressed(hub[l].word, t) -> credit[l][t] > 0 endforall
   ==>
   begin
+    -- The word is pushed before its credit is taken, so a launch into a full
+    -- queue fails the queue's check and not the credit's range.
     for t : Tile do
       if addressed(hub[l].word, t) then
         push(t, l, hub[l].word);
