@@ -216,14 +216,13 @@ accumulator, and clears the accumulator. The first hit of event *k* + 1 then
 follows the last hit of event *k* with no gap. The engine starts the last hit
 of an event only while the copy is free. The copy of event *k* is freed only
 after the tile's own peak finder has finished event *k* and all five outgoing
-edge transfers of event *k* are acknowledged. The copy is the source of the
-edges until they are sent, so the second condition matters when tiles finish
-far apart. A slow tile in row 2 holds up the peak finding of its neighbour and
-so the neighbour's acknowledges. Without the second condition, the tile on the
-far side of that neighbour could then free its copy and overwrite edges that
-it had not yet sent. With it, the slow tile holds up its neighbours through
-the acknowledges and no edge is lost, and every tile stays within one event of
-its neighbours in peak finding.
+edge transfers of event *k* are acknowledged. The second condition is needed
+whenever a receiver finishes its own peak finding later than the sender: the
+sender's transmit registers hold the edges only until the acknowledge, and
+the protocol model shows a copy overwritten with one such receiver, even
+with every event empty. A slow tile therefore holds up its neighbours
+through the acknowledges, no edge is lost, and every tile stays within one
+event of its neighbours in peak finding.
 
 The peak finder starts event *k* when its copy holds event *k* and all five
 receive registers hold event *k*'s edges. It marks peaks by the rule in
