@@ -104,29 +104,27 @@ module tf_edge_xchg (
   assign rx_valid = {xds_rx_valid, xdn_rx_valid, xp_rx_valid, xs_rx_valid, xn_rx_valid};
   assign rx_ovf = {xds_rx_ovf, xdn_rx_ovf, xp_rx_ovf, xs_rx_ovf, xn_rx_ovf};
 
-  // hold each link's data in gated registers
+  // Hold the data to send. All five links load in the same cycle, so they
+  // share one gated clock.
+  logic tx_clk;
+
+  tf_clock_gate u_tx_gate (
+    .clk     (clk),
+    .enable  (xchg_send),
+    .scan_en (scan_en),
+    .gclk    (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    tx_data <= send_bus;
+    tx_ovf <= {LINKS{xchg_ovf}};
+  end
+
+  // hold each link's received data
   for (genvar l = 0; l < LINKS; l++) begin : g_link
-    logic                tx_clk;
     logic                rx_clk;
-    logic [WIDTH[l]-1:0] tx_word;
     logic [WIDTH[l]-1:0] rx_word;
-    logic                tx_word_ovf;
     logic                rx_word_ovf;
-
-    tf_clock_gate u_tx_gate (
-      .clk     (clk),
-      .enable  (xchg_send),
-      .scan_en (scan_en),
-      .gclk    (tx_clk)
-    );
-
-    always_ff @(posedge tx_clk) begin
-      tx_word <= send_bus[LOW[l] +: WIDTH[l]];
-      tx_word_ovf <= xchg_ovf;
-    end
-
-    assign tx_data[LOW[l] +: WIDTH[l]] = tx_word;
-    assign tx_ovf[l] = tx_word_ovf;
 
     // Capture the receive data a cycle after the valid pulse. The sender
     // holds them until the ack, so no port bit needs a mux in front of its

@@ -6,7 +6,9 @@ module tf_engine_lane #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
+
+  // accumulator clocks, one for each slot
+  input  logic [SLOTS-1:0]     slot_clk,
 
   // settings
   input  logic [3:0]           dist_shift,
@@ -145,25 +147,14 @@ module tf_engine_lane #(
   assign response_write = (!rst_n || acc_last) ? 16'd0 : response_next;
   assign flags_write    = (!rst_n || acc_last) ? 8'd0 : flags_next;
 
-  // Each cell is written one cycle in SLOTS, so it runs on its own gated
-  // clock. The gate also opens in reset, and the shared write data then
-  // clears the cell.
+  // Each cell is written one cycle in SLOTS. The tile gates its clock once
+  // for that slot of every lane, and also opens it in reset, when the write
+  // data clear the cell.
   for (genvar k = 0; k < SLOTS; k++) begin : g_cell
-    logic        cell_enable;
-    logic        cell_clk;
     logic [15:0] response;
     logic [7:0]  flags;
 
-    assign cell_enable = !rst_n || acc_select[k];
-
-    tf_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (cell_enable),
-      .scan_en (scan_en),
-      .gclk    (cell_clk)
-    );
-
-    always_ff @(posedge cell_clk) begin
+    always_ff @(posedge slot_clk[k]) begin
       response <= response_write;
       flags    <= flags_write;
     end

@@ -12,7 +12,7 @@ module tf_peak_finder (
   input  logic [3:0]   ip_hi,
 
   // snapshot from the engine
-  input  logic [15:0]  snap_we,
+  input  logic [1:0]   snap_we,
   input  logic [2:0]   snap_col,
   input  logic [255:0] snap_resp,
   input  logic [127:0] snap_flags,
@@ -69,30 +69,34 @@ module tf_peak_finder (
   assign side = tile_id[0];
   assign tile_row = tile_id[2:1];
 
-  // hold the response copy, one gated clock per cell
+  // Hold the response copy. A snapshot cycle writes one column of rows 0 to
+  // 7 (snap_we[0]) or of rows 8 to 15 (snap_we[1]), so each such group has
+  // one gated clock.
   logic [2047:0] copy_resp;
   logic [1023:0] copy_flags;
 
-  for (genvar i = 0; i < 16; i++) begin : g_row
+  for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar c = 0; c < 8; c++) begin : g_col
-      logic        cell_clk;
-      logic [15:0] resp;
-      logic [7:0]  flags;
+      logic             group_clk;
+      logic [7:0][15:0] resp;
+      logic [7:0][7:0]  flags;
 
       tf_clock_gate u_gate (
         .clk     (clk),
-        .enable  (snap_we[i] && snap_col == 3'(c)),
+        .enable  (snap_we[h] && snap_col == 3'(c)),
         .scan_en (scan_en),
-        .gclk    (cell_clk)
+        .gclk    (group_clk)
       );
 
-      always_ff @(posedge cell_clk) begin
-        resp <= snap_resp[16*i +: 16];
-        flags <= snap_flags[8*i +: 8];
+      always_ff @(posedge group_clk) begin
+        resp <= snap_resp[128*h +: 128];
+        flags <= snap_flags[64*h +: 64];
       end
 
-      assign copy_resp[16*(8*i+c) +: 16] = resp;
-      assign copy_flags[8*(8*i+c) +: 8] = flags;
+      for (genvar r = 0; r < 8; r++) begin : g_row
+        assign copy_resp[16*(8*(8*h+r)+c) +: 16] = resp[r];
+        assign copy_flags[8*(8*(8*h+r)+c) +: 8] = flags[r];
+      end
     end
   end
 

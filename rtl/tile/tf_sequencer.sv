@@ -35,7 +35,7 @@ module tf_sequencer #(
   output logic [2:0]           slot_layer,
 
   // snapshot
-  output logic [15:0]          snap_we,
+  output logic [1:0]           snap_we,
   output logic [2:0]           snap_col,
   output logic                 snap_done,
   output logic [31:0]          snap_event_id,
@@ -232,13 +232,13 @@ module tf_sequencer #(
       snap_done  <= 1'b0;
     end else begin
       if (!(stage_valid[7] && stage_last[7])) begin
-        snap_we <= 16'h0000;
+        snap_we <= 2'b00;
       end else if (SLOTS == 8) begin
-        snap_we <= 16'hFFFF;
+        snap_we <= 2'b11;
       end else if (stage_slot[7][SLOT_BITS-1]) begin
-        snap_we <= 16'hFF00;
+        snap_we <= 2'b10;
       end else begin
-        snap_we <= 16'h00FF;
+        snap_we <= 2'b01;
       end
       snap_final <= stage_valid[7] && stage_last[7] && stage_slot[7] == LAST_SLOT;
       snap_done  <= snap_final;

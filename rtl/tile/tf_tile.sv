@@ -187,7 +187,7 @@ module tf_tile #(
   logic                 slot_weighted;
   logic                 slot_last;
   logic [2:0]           slot_layer;
-  logic [15:0]          snap_we;
+  logic [1:0]           snap_we;
   logic [2:0]           snap_col;
   logic [255:0]         snap_resp;
   logic [127:0]         snap_flags;
@@ -252,6 +252,29 @@ module tf_tile #(
     .cfg_rdata (receptor_rdata)
   );
 
+  // Gate the accumulators by slot. Every lane works on the same slot in the
+  // same cycle, so one gate serves that slot in all lanes. It also opens in
+  // reset, when the lanes write zeros.
+  logic [SLOTS-1:0] slot_select;
+  logic [SLOTS-1:0] slot_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_select <= '0;
+    end else begin
+      slot_select <= slot_valid ? SLOTS'(1) << slot : '0;
+    end
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    tf_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (!reset_n || slot_select[k]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[k])
+    );
+  end
+
   // lanes
   logic [LANES-1:0][15:0] lane_resp;
   logic [LANES-1:0][7:0]  lane_flags;
@@ -262,7 +285,7 @@ module tf_tile #(
     ) u_lane (
       .clk           (clk),
       .rst_n         (reset_n),
-      .scan_en       (scan_en),
+      .slot_clk      (slot_clk),
       .dist_shift    (dist_shift),
       .weight_table  (weight_table),
       .receptor      (receptor[32*i+:32]),
@@ -278,7 +301,8 @@ module tf_tile #(
     );
   end
 
-  // With eight lanes, lane i drives rows i and i + 8, and snap_we picks one.
+  // With eight lanes, lane i drives rows i and i + 8, and snap_we picks the
+  // half of the rows.
   for (genvar row = 0; row < 16; row++) begin : g_row
     assign snap_resp[16*row+:16] = lane_resp[row % LANES];
     assign snap_flags[8*row+:8]  = lane_flags[row % LANES];
