@@ -228,14 +228,17 @@ the settings and receptors and then sets ``RUN``. Both links then accept
 words.
 
 When software clears ``RUN``, the hub stops both links at one common event
-ID. A link keeps ready high while any of these holds:
+ID. A link accepts words while any of these holds:
 
 * it has accepted a word since its last EOE word, so it is inside an event
 * the other link has accepted an EOE word since ``RUN`` was last set and
   this link has not
 * its last EOE ID is older than the other link's last EOE ID
 
-Otherwise it holds ready low. Both links therefore end on the same event ID.
+Otherwise it holds ready low. While ``RUN`` is 0, ready is raised for one
+cycle at a time, so that each word is seen before the next is allowed and
+the link stops at the exact word. Both links therefore end on the same event
+ID.
 A link may lower ready and raise it again when the other link ends on a newer
 ID, for example after a lost EOE. The array then drains, and ``STATUS.IDLE``
 rises once every tile and the hub are empty. Setting ``RUN`` again clears the

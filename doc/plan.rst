@@ -129,7 +129,8 @@ link's dispatcher puts the 36-bit word (the EOE flag and 35 bits of layer,
 ``u`` and ``v``, or of the event ID) with its mask on that link's broadcast bus
 up the spine. The dispatcher keeps a credit count for each of the 8 merger
 queues that its link feeds and launches a word only when every queue in the
-mask has a credit. A word with an empty mask is dropped and counted.
+mask has a credit. A word with an empty mask is dropped and counted after the launch register,
+so that the window match ends in that register with no select in front.
 
 At each row station every tile has a merger (``tf_merge``) with one queue per
 link. The merger sends to its tile only while it holds a bank grant from the

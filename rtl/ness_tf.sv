@@ -190,55 +190,55 @@ module ness_tf (
   assign hit1_ready   = hit_ready[1];
 
   for (genvar l = 0; l < 2; l++) begin : g_link
-    logic        word_valid;
-    logic [47:0] word_data;
-    logic [7:0]  word_layer;
-    logic        word_take;
-    logic        is_eoe;
-    logic        time_pass;
-    logic [7:0]  mask;
+    logic [47:0]     port_data;
+    logic [7:0][2:0] port_layer;
+    logic            word_valid;
+    logic [35:0]     word_data;
+    logic [7:0]      word_mask;
+    logic            word_in_time;
+    logic            room;
 
     tf_link_rx u_link_rx (
-      .clk              (clk),
-      .rst_n            (core_rst_n),
-      .run              (run),
-      .hit_valid        (hit_valid[l]),
-      .hit_data         (hit_data[l]),
-      .hit_ready        (hit_ready[l]),
-      .word_valid       (word_valid),
-      .word_data        (word_data),
-      .word_layer       (word_layer),
-      .word_take        (word_take),
-      .eoe_seen         (eoe_seen[l]),
-      .eoe_last         (eoe_last[l]),
-      .peer_eoe_seen    (eoe_seen[1-l]),
-      .peer_eoe_last    (eoe_last[1-l]),
-      .stopped          (stopped[l]),
-      .hit_accepted     (hit_accepted[l]),
-      .eoe_accepted     (eoe_accepted[l]),
-      .idle             (link_idle[l])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .run           (run),
+      .hit_valid     (hit_valid[l]),
+      .hit_data      (hit_data[l]),
+      .hit_ready     (hit_ready[l]),
+      .port_data     (port_data),
+      .port_layer    (port_layer),
+      .word_valid    (word_valid),
+      .word_data     (word_data),
+      .room          (room),
+      .eoe_seen      (eoe_seen[l]),
+      .eoe_last      (eoe_last[l]),
+      .peer_eoe_seen (eoe_seen[1-l]),
+      .peer_eoe_last (eoe_last[1-l]),
+      .stopped       (stopped[l]),
+      .hit_accepted  (hit_accepted[l]),
+      .eoe_accepted  (eoe_accepted[l]),
+      .idle          (link_idle[l])
     );
 
     tf_window_match u_window_match (
-      .word      (word_data),
-      .layer     (word_layer),
-      .time_min  (time_min),
-      .time_max  (time_max),
-      .windows   (windows),
-      .is_eoe    (is_eoe),
-      .time_pass (time_pass),
-      .mask      (mask)
+      .word     (port_data),
+      .layer    (port_layer),
+      .time_min (time_min),
+      .time_max (time_max),
+      .windows  (windows),
+      .in_time  (word_in_time),
+      .mask     (word_mask)
     );
 
     tf_dispatch u_dispatch (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .word_valid    (word_valid),
       .word_data     (word_data),
-      .word_take     (word_take),
-      .is_eoe        (is_eoe),
-      .time_pass     (time_pass),
-      .mask          (mask),
+      .word_mask     (word_mask),
+      .word_in_time  (word_in_time),
+      .room          (room),
       .credit_return (credit_return[l]),
       .send_valid    (send_valid[l]),
       .send_mask     (send_mask[l]),

@@ -34,8 +34,6 @@ module tf_cfg_cdc (
   logic [31:0] held_wdata;
   logic        busy;
   logic        done;
-  logic [31:0] held_rdata;
-  logic        held_error;
 
   // Synchronize the core reset, busy and done
   logic       busy_seen;
@@ -98,9 +96,10 @@ module tf_cfg_cdc (
     end
   end
 
-  // Pass on the held response
-  assign rdata = held_rdata;
-  assign error = held_error;
+  // Pass on the response, which the core holds from before done rises
+  // until its next access
+  assign rdata = resp_rdata;
+  assign error = resp_error;
 
   // Synchronize the request on the core side
   logic request_seen;
@@ -132,14 +131,6 @@ module tf_cfg_cdc (
       if (resp_valid) begin
         done <= 1'b1;
       end
-    end
-  end
-
-  // Hold the response
-  always_ff @(posedge clk) begin
-    if (resp_valid) begin
-      held_rdata <= resp_rdata;
-      held_error <= resp_error;
     end
   end
 

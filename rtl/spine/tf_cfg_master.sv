@@ -179,17 +179,14 @@ module tf_cfg_master (
     end
   end
 
-  // Load the bus fields. Settings and weights are written into every tile
-  // and read from tile 0.
-  always_ff @(posedge clk) begin
-    if (state == ST_DECODE) begin
-      bus_write     <= write;
-      bus_broadcast <= write && !is_receptor;
-      bus_tile      <= is_receptor ? addr[14:12] : 3'd0;
-      bus_addr      <= tile_addr;
-      bus_wdata     <= wdata;
-    end
-  end
+  // Drive the bus fields from the held access, which stays unchanged until
+  // the response, so that bus_valid alone needs a register. Settings and
+  // weights are written into every tile and read from tile 0.
+  assign bus_write     = write;
+  assign bus_broadcast = write && !is_receptor;
+  assign bus_tile      = is_receptor ? addr[14:12] : 3'd0;
+  assign bus_addr      = tile_addr;
+  assign bus_wdata     = wdata;
 
   // Update the run bit
   always_ff @(posedge clk) begin

@@ -21,7 +21,6 @@ module tf_merge #(
   output logic        idle
 );
 
-  localparam int PW = $clog2(QUEUE_DEPTH);
   localparam int CW = $clog2(QUEUE_DEPTH + 1);
 
   logic [35:0] write_data [2];
@@ -40,46 +39,44 @@ module tf_merge #(
   // per cycle from one link to one tile.
   for (genvar l = 0; l < 2; l++) begin : g_queue
     logic [35:0]   slots [QUEUE_DEPTH];
-    logic [PW-1:0] write_ptr;
-    logic [PW-1:0] read_ptr;
     logic [CW-1:0] count;
+    logic [35:0]   oldest;
+    logic          gclk;
 
-    // Clock each entry only when it is written
-    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
-      logic        gclk;
-      logic [35:0] value;
+    // Shift every entry on a write under one gate, newest in slot 0, and
+    // read the oldest at slot count - 1
+    tf_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_valid[l]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
 
-      tf_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (write_valid[l] && write_ptr == PW'(i)),
-        .scan_en (scan_en),
-        .gclk    (gclk)
-      );
-
-      always_ff @(posedge gclk) begin
-        value <= write_data[l];
+    always_ff @(posedge gclk) begin
+      slots[0] <= write_data[l];
+      for (int i = 1; i < QUEUE_DEPTH; i++) begin
+        slots[i] <= slots[i-1];
       end
-
-      assign slots[i] = value;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_ptr <= '0;
-        read_ptr  <= '0;
-        count     <= '0;
+        count <= '0;
       end else begin
-        if (write_valid[l]) begin
-          write_ptr <= (write_ptr == PW'(QUEUE_DEPTH - 1)) ? '0 : write_ptr + PW'(1);
-        end
-        if (pop[l]) begin
-          read_ptr <= (read_ptr == PW'(QUEUE_DEPTH - 1)) ? '0 : read_ptr + PW'(1);
-        end
         count <= count + CW'(write_valid[l]) - CW'(pop[l]);
       end
     end
 
-    assign head[l]     = slots[read_ptr];
+    always_comb begin
+      oldest = slots[0];
+      for (int i = 1; i < QUEUE_DEPTH; i++) begin
+        if (count == CW'(i + 1)) begin
+          oldest = slots[i];
+        end
+      end
+    end
+
+    assign head[l]     = oldest;
     assign filled[l]   = (count != '0);
     assign head_eoe[l] = filled[l] & head[l][35];
     assign head_hit[l] = filled[l] & !head[l][35];
@@ -119,6 +116,23 @@ module tf_merge #(
   assign pop[0] = (take_hit & !pick1) | (close & (compare_same | compare_older0));
   assign pop[1] = (take_hit & pick1) | (close & (compare_same | !compare_older0));
 
+  // Compare as a tree of 4-bit groups, which synthesis keeps shallow
+  function automatic logic less_than(logic [31:0] a, logic [31:0] b);
+    logic [7:0] less;
+    logic [7:0] equal;
+    for (int g = 0; g < 8; g++) begin
+      less[g]  = a[4*g +: 4] < b[4*g +: 4];
+      equal[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    for (int span = 1; span < 8; span *= 2) begin
+      for (int g = 0; g < 8; g += 2 * span) begin
+        less[g]  = less[g + span] | (equal[g + span] & less[g]);
+        equal[g] = equal[g + span] & equal[g];
+      end
+    end
+    return less[0];
+  endfunction
+
   // Compare the two EOE heads one cycle ahead of closing, since the
   // serial-number subtraction does not fit beside the queue read.
   always_ff @(posedge clk) begin
@@ -131,7 +145,8 @@ module tf_merge #(
 
   always_ff @(posedge clk) begin
     compare_same   <= (head[0][31:0] == head[1][31:0]);
-    compare_older0 <= head[0][31] ^ head[1][31] ^ (head[0][30:0] < head[1][30:0]);
+    compare_older0 <= head[0][31] ^ head[1][31]
+                    ^ less_than({1'b0, head[0][30:0]}, {1'b0, head[1][30:0]});
   end
 
   assign misaligned_out = !compare_same | carry_misaligned;

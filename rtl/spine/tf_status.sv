@@ -46,28 +46,25 @@ module tf_status (
   assign increment[8] = {3'd0, events_out[0]};
   assign increment[9] = {3'd0, events_out[1]};
 
-  // Clock each counter only when it moves or is reset
-  for (genvar i = 0; i < 10; i++) begin : g_counter
-    logic gclk;
+  // Clock the counters together, only when one moves or on reset. A counter
+  // that does not move adds 0.
+  logic counter_gclk;
 
-    tf_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (!rst_n || increment[i] != 4'd0),
-      .scan_en (scan_en),
-      .gclk    (gclk)
-    );
+  tf_clock_gate u_counter_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (increment != '0)),
+    .scan_en (scan_en),
+    .gclk    (counter_gclk)
+  );
 
-    logic [31:0] value;
-
-    always_ff @(posedge gclk) begin
+  always_ff @(posedge counter_gclk) begin
+    for (int i = 0; i < 10; i++) begin
       if (!rst_n) begin
-        value <= '0;
+        counters[i] <= '0;
       end else begin
-        value <= value + {28'd0, increment[i]};
+        counters[i] <= counters[i] + {28'd0, increment[i]};
       end
     end
-
-    assign counters[i] = value;
   end
 
   // Report idle once the whole array has been empty for 16 cycles. The

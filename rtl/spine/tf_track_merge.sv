@@ -2,7 +2,7 @@
 
 module tf_track_merge #(
   parameter bit UPSTREAM     = 1'b1,
-  parameter int TILE_DEPTH   = 4,
+  parameter int TILE_DEPTH   = 2,
   parameter int UP_DEPTH     = 2,
   parameter int DOWN_CREDITS = 2
 ) (
@@ -36,54 +36,56 @@ module tf_track_merge #(
   assign write_data[0]  = tile_data;
   assign write_data[1]  = up_data;
 
-  // Queue the tile words (0) and the upstream words (1)
+  // Queue the tile words (0) and the upstream words (1). The tile queue has
+  // a place for each of the tile's credits. The last row has no upstream.
   for (genvar q = 0; q < 2; q++) begin : g_queue
     localparam int DEPTH = (q == 0) ? TILE_DEPTH : UP_DEPTH;
-    localparam int PW    = $clog2(DEPTH);
     localparam int CW    = $clog2(DEPTH + 1);
 
-    logic [63:0]   slots [DEPTH];
-    logic [PW-1:0] write_ptr;
-    logic [PW-1:0] read_ptr;
-    logic [CW-1:0] count;
+    if (q == 0 || UPSTREAM) begin : g_used
+      logic [63:0]   slots [DEPTH];
+      logic [CW-1:0] count;
+      logic [63:0]   oldest;
+      logic          gclk;
 
-    // Clock each entry only when it is written
-    for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-      logic        gclk;
-      logic [63:0] value;
-
+      // Shift every entry on a write under one gate, newest in slot 0
       tf_clock_gate u_gate (
         .clk     (clk),
-        .enable  (write_valid[q] && write_ptr == PW'(i)),
+        .enable  (write_valid[q]),
         .scan_en (scan_en),
         .gclk    (gclk)
       );
 
       always_ff @(posedge gclk) begin
-        value <= write_data[q];
+        slots[0] <= write_data[q];
+        for (int i = 1; i < DEPTH; i++) begin
+          slots[i] <= slots[i-1];
+        end
       end
 
-      assign slots[i] = value;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_ptr <= '0;
-        read_ptr  <= '0;
-        count     <= '0;
-      end else begin
-        if (write_valid[q]) begin
-          write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + PW'(1);
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else begin
+          count <= count + CW'(write_valid[q]) - CW'(pop[q]);
         end
-        if (pop[q]) begin
-          read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + PW'(1);
-        end
-        count <= count + CW'(write_valid[q]) - CW'(pop[q]);
       end
-    end
 
-    assign head[q]   = slots[read_ptr];
-    assign filled[q] = (count != '0);
+      always_comb begin
+        oldest = slots[0];
+        for (int i = 1; i < DEPTH; i++) begin
+          if (count == CW'(i + 1)) begin
+            oldest = slots[i];
+          end
+        end
+      end
+
+      assign head[q]   = oldest;
+      assign filled[q] = (count != '0);
+    end else begin : g_unused
+      assign head[q]   = '0;
+      assign filled[q] = 1'b0;
+    end
   end
 
   // Forward tracks from either side, close the event on both markers
