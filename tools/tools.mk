@@ -7,9 +7,14 @@ EQUIV_EXE ?= eqcheck
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Place and route runs every layout step of the flow.
+# Place and route runs every layout step of the flow. Its own commands, which
+# the flow's hooks call by neutral names, are in pnr.tcl.
 export OPENROAD_EXE := $(shell command -v $(PNR_EXE))
 PNR_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+export PNR_PROCS := $(TOOLS_DIR)/pnr.tcl
+
+# The tree builder spends skew on data paths unless a limit bounds it.
+export CTS_TOOL_ARGS = -max_skew $(CLOCK_SKEW_LIMIT)
 
 # Synthesis is a step of the flow's make, where the platform's library lists
 # are known. It writes the netlist that the flow's first step reads.
