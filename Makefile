@@ -98,12 +98,12 @@ $(BUILD)/tf_tile/views.done: $(BUILD)/tf_tile/views.key
 TOP_FLOORPLAN = $(addprefix flow/scripts/,top_macros.tcl tiles.tcl top_hub.tcl tapcell.tcl top_pdn.tcl scan_swap.tcl)
 TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl top_scan_stitch.tcl scan.tcl tiles.tcl top_repeaters.tcl \
                   top_long_nets.tcl place_repair.tcl place_report.tcl) tools/pnr.tcl flow/flow.mk
-TOP_CTS       = $(addprefix flow/scripts/,top_clock.tcl tiles.tcl cts_repair.tcl)
+TOP_CTS       = $(addprefix flow/scripts/,top_clock.tcl tiles.tcl top_clock_balance.tcl cts_repair.tcl) tools/pnr.tcl
 $(eval $(call stage_key,ness_tf,synth,,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/views.key))
 $(eval $(call stage_key,ness_tf,floorplan,synth,$(TOP_FLOORPLAN)))
 $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
 $(eval $(call stage_key,ness_tf,cts,place,$(TOP_CTS)))
-$(eval $(call stage_key,ness_tf,grt,cts,flow/scripts/route_gate.tcl))
+$(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_layers.tcl route_gate.tcl) tools/pnr.tcl))
 $(eval $(call stage_key,ness_tf,route,grt,))
 $(eval $(call stage_key,ness_tf,final,route,))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key))
@@ -142,6 +142,11 @@ cts-top: $(BUILD)/ness_tf/cts.done
 grt-top: $(BUILD)/ness_tf/grt.done
 route-top: $(BUILD)/ness_tf/final.done
 gds-top: $(BUILD)/ness_tf/gds.done
+
+# Layout pictures of both levels, from their last DEF
+.PHONY: images
+images:
+	scripts/layout_images.sh
 
 # Early sign-off of each level, on its placed DEF, or on the top's netlist
 # where the top is not placed yet.

@@ -1,9 +1,10 @@
 Ness-TF implementation
 ======================
 
-Ness-TF is built in two levels. The tile ``tf_tile`` is synthesized, placed and
-written out as an abstract with one timing view per corner, and the top
-``ness_tf`` places eight copies of that abstract around its spine. Both levels
+Ness-TF is built in two levels. The tile ``tf_tile`` is synthesized, placed,
+given its clock tree, routed and written out as a layout, an abstract and one
+timing view per corner, and the top ``ness_tf`` places eight copies of that
+abstract around its spine and takes in the tile's layout unchanged. Both levels
 run the OpenROAD flow scripts with the project's own hooks in ``flow/scripts``
 and constraints in ``constraints``. Which tool runs each step is listed in
 "Ness-TF tools".
@@ -30,14 +31,29 @@ the command line.
    * - ``floorplan-tile``
      - die, macros, taps, power grid and scan flops
    * - ``place-tile``
-     - pins, scan chains, global and detailed placement, timing report
-       ``3_place_timing.rpt`` and ``3_place.def``
-   * - ``abstract-tile``
+     - pins, scan chains, global and detailed placement, timing repair, timing
+       report ``3_place_timing.rpt`` and ``3_place.def``
+   * - ``cts-tile``
+     - clock tree, and setup and hold repair on the built tree
+   * - ``grt-tile``
+     - global routing with repair, which stops unless it ends without overflow
+       and with setup nearly met
+   * - ``route-tile``
+     - detailed routing, which stops if it leaves violations, then fill and
+       the final report, with ``6_final.def``, ``6_final.v`` and
+       ``6_final.spef``
+   * - ``gds-tile``
+     - ``6_final.gds``, streamed with the platform's layer map and the cells
+       kept as instances
+   * - ``views-tile``
      - ``build/tf_tile/views``: ``tf_tile.lef`` and one Liberty view for each
-       of the slow, fast and typical corners, each written in a session of
-       its own
-   * - ``synth-top``, ``floorplan-top``, ``place-top``
-     - the same for the top, on the tile's views
+       of the slow, fast and typical corners, from the routed tile, each
+       written in a session of its own
+   * - ``synth-top`` to ``gds-top``
+     - the same stages for the top, on the tile's views, with the tile's
+       layout in the top's GDS
+   * - ``images``
+     - the layout pictures in ``doc/images``
    * - ``check-floorplan``
      - holds each placed level to its floorplan and scan targets
    * - ``early``
@@ -45,8 +61,9 @@ the command line.
    * - ``clean``
      - removes both levels' build folders
 
-For example, ``make place-top NUM_CORES=4`` runs the tile through its views
-and then the top, skipping every stage whose inputs are unchanged.
+For example, ``make gds-top NUM_CORES=4`` runs the tile through its views and
+its layout and then the top, skipping every stage whose inputs are unchanged.
+A change of a level's configuration starts that level again from synthesis.
 
 Tile floorplan
 --------------
@@ -236,16 +253,171 @@ The tile keeps M7 free of supply. Vias from M6 to M7 are placed at a cut pitch
 of 0.34 by 0.08 um, and from M8 to M9 at 0.114 um, because the defaults of
 ``pdngen`` break the via spacing rules above M6.
 
-Clock structure
----------------
+Static IR drop is checked by the sign-off command at the power of the
+workload. The tile is fed over its M6 supply pins, and its limit is 1.0%. The
+top is fed at points on its M9 straps that stand for the chip's bumps, and its
+limit is 2.0%. The bumps are taken in a grid of 43.2 um (twice the M9 pitch)
+with the two nets interleaved, so that every second VDD strap and every second
+VSS strap carries a point every 43.2 um, the VSS points 21.6 um higher than
+the VDD points:
 
-Placement runs with ideal clocks. The tile's clock pin sits at the middle of
-its spine edge, and its 273 clock gates (``tf_clock_gate``, an ICGx1 with its
-test enable on ``scan_en``) are placed as the placer puts them. The clock tree
-pass will take the SRAM clock pins off the macro tree and put them on the
-register tree, and the top will build its trunk up the spine with one tap per
-tile row and one at the hub. Until then the stock tree builder is enough for
-placement.
+===========  ======================  =========================  ======
+Net          Straps (x, um)          Points (y, um)             Count
+===========  ======================  =========================  ======
+``VDD``      7.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 13      104
+``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91
+===========  ======================  =========================  ======
+
+The top's sign-off configuration lists these points under ``power.sources``.
+
+Top placement
+-------------
+
+The azimuth wrap joins the north edge of row 3 to the south edge of row 0 in
+each tile column, about 580 um, and the diagonal wrap joins the same rows
+across the spine. The placer estimates every wire with the platform's mean
+resistance (32 ohm/um), leads it round the tiles, whose layers up to M6 are
+closed, and buffers it with small cells wherever there is room. The first
+placed top missed by 314 ps, all on the wrap. ``top_repeaters.tcl`` therefore
+builds the wrap before global placement:
+
+- every net from one tile to another that skips a row (600 nets) gets a
+  repeater (BUFx4f) in each channel that it crosses, on the straight line
+  between its pins, and one in the end strip beside a driver on an outer row,
+  so that the tile's port buffer drives no long wire;
+- the repeaters are fixed through global placement, released for
+  legalization, and kept from repair (``dont_touch`` on the cells and nets);
+- the wrap is estimated and routed on M7 over the tile column.
+
+The wrap then has five segments of up to 148 um of M7, and the worst wrap
+path met with 124 ps to spare at placement.
+
+After global placement, ``top_long_nets.tcl`` gives every other net longer than
+140 um (about 90, mostly the spine's stage-to-stage wires and the scan wires
+from row 3 to the pins) the range M6 to M7, so that repair buffers them for
+those layers. ``place_repair.tcl`` then repairs setup before detailed
+placement. At the top it may spend 20% of area for 1% of the period, since the
+spine's cells are a small share of the die.
+
+Clock trees
+-----------
+
+Both levels build their trees after placement with the constraints of
+placement, then read the level's SDC again with ``::clock_tree_built`` set,
+which times the ports from the registers' mean clock arrival, and repair setup
+and hold at the slow and the fast corner (``cts_repair.tcl``). The tree is
+estimated on M5, built from BUFx12 cells (LVT), and held to 30 ps of skew,
+since the tree builder otherwise spends skew on data paths.
+
+Tile
+^^^^
+
+``tile_cts.tcl`` takes the four SRAM clock pins off the clock net before the
+tree is built, because the tree builder would put them on a macro tree of
+their own. After the tree, ``cts_repair.tcl`` hangs each of them on the leaf
+net of the nearest buffer that drives registers and is reached from ``clk``
+through buffers alone, never behind a clock gate. The hold margin is 15 ps,
+which leaves room for the hold that flat timing finds worse inside a block
+than alone.
+
+Top
+^^^
+
+``top_clock.tcl`` builds the trunk by hand and lets the tree builder build the
+trees below it (``-clk_nets``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Buffer
+     - Cell
+     - Place and load
+   * - ``clock_root``
+     - BUFx24
+     - at the clock pin; drives the run up the spine and the early branch
+   * - ``clock_centre``
+     - BUFx24
+     - spine centre, midway between rows 1 and 2; drives both branches
+   * - ``clock_branch_south``, ``_north``
+     - BUFx16f
+     - spine centre, between rows 0 and 1 and between rows 2 and 3
+   * - ``clock_tap_0`` to ``_3``
+     - BUFx16f
+     - spine centre, at the height of each row; both tiles' clock pins and
+       the registers nearest that row
+   * - ``clock_tap_hub``
+     - BUFx16f
+     - hub centre, fed from the south branch; the registers in the hub region
+   * - ``clock_tap_early``
+     - BUFx16f
+     - beside the root; the link port registers
+
+Every row tap sits at the same depth, and the tree builder balances each
+row's registers against the insertion delay that the tile's timing view gives
+for its clock pin (192 to 300 ps at the slow corner). The hub has no tile to
+balance against, so ``top_clock_balance.tcl`` puts delay buffers ahead of its
+tap until its registers arrive with the rows' registers (11 buffers, within
+half a buffer).
+
+The link port registers are the first registers behind the hit-link inputs
+and ``trkN_ready`` and the last ones ahead of the hit-link and track-link
+outputs (568 registers, all in the hub), and they hang on the early tap.
+``CLOCK_EARLY_LATENCY`` sets how late the early branch arrives, in ps at the
+slow corner, or ``rows`` for the rows' arrival. It is set to ``rows``, and the
+link ports count from the registers' mean arrival like every other port.
+
+An early branch at 190 to 320 ps was tried (see the run records). The balanced
+tree reaches the registers at 660 ps at the slow corner on placement's
+estimates and 715 ps on global routes, and the link receivers take both the
+port and about 500 ps of logic from the dispatcher's state. The gap of 340 to
+470 ps between the branches then broke setup from the dispatcher into the
+receivers, and hold padding of the inputs broke their setup. As it stands, a
+track output leaves about 670 ps after the edge at the clock pin, against the
+488 ps that the chip's integrator has (941 - 28 - 425). An early branch needs
+port registers that take nothing but their port, or give nothing but their
+port, in both links.
+
+Routing
+-------
+
+The tile routes its signals on M2 to M6 and keeps M7 free. The top routes on
+M2 to M7, and M8 and M9 carry the supply alone. ``top_route_layers.tcl`` gives
+the wrap, the clock trunk and the long nets their layers again before global
+routing, because the layer ranges of placement do not stay with the database.
+
+Global routing repairs setup and hold on its own routes. ``route_gate.tcl``
+then stops the level before detailed routing when setup on the global routes
+misses by more than 20 ps, and the global router stops on any overflow that
+it cannot place on free tracks. Detailed routing ends after at most 30
+iterations, and the level stops when it leaves a violation. Fill takes filler
+cells alone, of every threshold, since the platform's decap cells, placed after
+routing, can break the spacing to wires.
+
+The top does not route yet. Over the tiles only M7 is open, and the tile's
+north and south pins stand 0.096 um apart over the western 80 um of its edges,
+while M7 has a pitch of 0.064 um. Detailed routing left about 15,000 shorts
+between pairs of wrap segments on one M7 track and stopped improving. The
+tile's north and south pins are to be spread over the whole edge at a
+multiple of the M7 pitch. On the latest RTL, global routing already stops
+with overflow at the south end of the spine, between the two tiles of row 0
+(1,980 nets across the edge of that area against 2,289 tracks).
+
+Views and layout
+----------------
+
+``views.tcl`` writes the tile's abstract and timing views from the routed and
+extracted tile, one corner in each session, since with several corners loaded
+every view would get the slow corner's clock-to-output. The constraints are
+read with ``TIMING_VIEWS`` set, which leaves out the driving cell of the
+ports: the timing model would count it into every arc. The top is built on
+these views alone.
+
+Each level's GDS is streamed from ``6_final.def`` with the platform's layer
+map, with the cells kept as instances. The top takes the tile's
+``6_final.gds`` in as it stands, and its eight instances all refer to that one
+cell. ``scripts/layout_images.sh`` (``make images``) draws both levels from
+their DEF into ``doc/images``.
 
 Scan
 ----
@@ -330,13 +502,16 @@ setup or clock-to-Q included. At the top, a path between two tiles has
      - about 60 um across the spine and a channel
      - about 30 ps *(estimate)*
    * - wrap, row 3 north to row 0 south, the diagonal wrap alike
-     - about 600 um of M7, five repeated segments
-     - about 280 ps *(estimate)*
+     - about 590 um of M7, five repeated segments
+     - 443 ps from the tile's pin at placement, 124 ps to spare
+       *(estimate)*
 
 With the M7 values of the flow (12.5 ohm and 0.147 fF per um) the wrap's wire
-alone has 7.5 kohm and 88 fF, which repeaters every 120 um bring to about
-280 ps, and this leaves 125 ps of the 405 ps for skew between the rows. In
-shift mode the same split leaves several nanoseconds at every link.
+alone has 7.4 kohm and 87 fF. With a BUFx4f in each strip, each of the four
+long segments takes about 115 ps at the slow corner, which is slower than the
+plan's 280 ps for the whole wire but leaves the wrap 124 ps to spare at
+placement, since the tile's own ports take less than their 254 ps. In shift
+mode the same split leaves several nanoseconds at every link.
 
 Checks
 ------

@@ -5,11 +5,12 @@
 do-place-report:
 	($(TIME_CMD) $(OPENROAD_CMD) $(FLOW_SCRIPTS)/place_report.tcl) 2>&1 | tee $(abspath $(LOG_DIR)/3_7_place_report.log)
 
-# Write the timing view of one corner, from constraints without drivers, and
-# the abstract with the slow one. Call with CORNERS set to that corner alone.
-.PHONY: do-abstract
-do-abstract:
-	(TIMING_VIEWS=1 $(TIME_CMD) $(OPENROAD_CMD) $(FLOW_SCRIPTS)/abstract.tcl) 2>&1 | tee $(abspath $(LOG_DIR)/abstract_$(CORNERS).log)
+# Write the routed tile's timing view of one corner, from constraints without
+# drivers, and the abstract with the slow one. Call with CORNERS set to that
+# corner alone.
+.PHONY: do-views
+do-views:
+	(TIMING_VIEWS=1 $(TIME_CMD) $(OPENROAD_CMD) $(FLOW_SCRIPTS)/views.tcl) 2>&1 | tee $(abspath $(LOG_DIR)/views_$(CORNERS).log)
 
 # Derive the outline from the synthesized netlist.
 .PHONY: do-outline

@@ -97,4 +97,8 @@ if {$scan_free} {
   set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
   # Keep their hold check at the launching edge.
   set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]
+  # Bound their paths into the fabric clock's registers to the same shift
+  # period. The crossing bound above would hold them to one core period,
+  # counted from the core registers' mean clock arrival.
+  set_max_delay 9410 -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks hclk]
 }

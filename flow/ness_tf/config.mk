@@ -66,5 +66,51 @@ export IO_PLACER_V      = M5 M7
 export PLACE_DENSITY    = 0.55
 export TILE_CHAINS      = 8
 
+# The wrap gets repeaters in the strips between the tile rows before global
+# placement, and every other net longer than a tile row is estimated and
+# routed on the upper layers.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_repeaters.tcl
+export WRAP_REPEATER    = BUFx4f_ASAP7_75t_R
+export WRAP_LAYER       = M7
+export PRE_RESIZE_TCL   = $(PROJECT_DIR)/flow/scripts/top_long_nets.tcl
+export LONG_NET_LENGTH  = 140
+export LONG_NET_LAYERS  = M6-M7
+export POST_RESIZE_TCL  = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export REPAIR_AREA_PER_PERIOD = 20
+
+# clock tree: a trunk up the spine with one tap at each row and one at the
+# hub, and an early branch for the link port registers, with repair after
+# the constraints are read again on the built tree
+export PRE_CTS_TCL      = $(PROJECT_DIR)/flow/scripts/top_clock.tcl
+export POST_CTS_TCL     = $(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC        = $(SDC_FILE)
+export CLOCK_LAYER      = M5
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_EARLY_LATENCY = rows
+export CLOCK_TRUNK_LAYER = M7
+export CLOCK_EARLY_PORTS = hit0_* hit1_* trk0_* trk1_*
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+export CLOCK_SKEW_LIMIT = 30
+export HOLD_BUFFER_PERCENT = 40
+export HOLD_SLACK_MARGIN = 10
+
+# routing, which starts only from global routes without overflow and with
+# setup nearly met
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_layers.tcl
+export WRAP_ROUTE_LAYERS = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_gate.tcl
+export ROUTE_START_SLACK = -20
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# fill of each threshold, without decaps: the platform would add them after
+# routing, where they can break the spacing to wires
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# layout, with the routed tile's own
+export ADDITIONAL_GDS   = $(WORK_HOME)/../tf_tile/results/asap7/tf_tile/base/6_final.gds
+
 FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 include $(PROJECT_DIR)/flow/flow.mk

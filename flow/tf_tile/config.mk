@@ -51,6 +51,29 @@ export IO_PLACER_H      = M4 M6
 export IO_PLACER_V      = M5
 export PLACE_DENSITY    = 0.62
 export SCAN_CHAINS      = 8
+export POST_RESIZE_TCL  = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+
+# clock tree, with the SRAMs on the register tree and repair after the
+# constraints are read again on the built tree
+export PRE_CTS_TCL      = $(PROJECT_DIR)/flow/scripts/tile_cts.tcl
+export POST_CTS_TCL     = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC        = $(SDC_FILE)
+export CLOCK_LAYER      = M5
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF     = BUFx16f_ASAP7_75t_L
+export CLOCK_SKEW_LIMIT = 30
+export HOLD_SLACK_MARGIN = 15
+
+# fill of each threshold, without decaps: the platform would add them after
+# routing, where they can break the spacing to wires
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# routing, which starts only from global routes without overflow and with
+# setup nearly met
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_gate.tcl
+export ROUTE_START_SLACK = -20
+export DETAILED_ROUTE_END_ITERATION = 30
 
 FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 include $(PROJECT_DIR)/flow/flow.mk

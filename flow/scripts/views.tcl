@@ -1,13 +1,17 @@
-# Timing view and abstract of the placed tile
+# Timing view and abstract of the routed tile
 
 # The session loads one corner alone: with several loaded, every view would
 # get the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read the constraints on the built tree, with the extracted wires already
+# in place, so that the port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 file mkdir $::env(VIEWS_DIR)

@@ -1,0 +1,163 @@
+Ness-TF runs
+============
+
+One row per run that decided something, newest last. Setup is at the slow
+corner and hold at the worse of the two corners, both in ps. "+" after a
+commit marks uncommitted flow changes. Overflow is the tracks over the
+global router's capacity, DRC the detailed router's violations, and area the
+design area that the flow reports (with the macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 8 9 8 8 7 10 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - 001
+     - tile
+     - synthesis
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,265 (cells)
+     - 1f8eec8
+   * - 002
+     - top
+     - placement
+     - -314.3
+     - -18,547
+     - 5.7
+     - n/a
+     - n/a
+     - 162,889
+     - e772b70
+   * - 002
+     - top
+     - placement
+     - -49.9
+     - -95
+     - 10.0
+     - n/a
+     - n/a
+     - 162,576
+     - e772b70 +
+   * - 002
+     - top
+     - placement
+     - +51.5
+     - 0
+     - 12.8
+     - n/a
+     - n/a
+     - 159,788
+     - 1747930 +
+   * - 003
+     - tile
+     - GDS
+     - +16.0
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 11,371
+     - e772b70 +
+   * - 003
+     - tile
+     - GDS and views
+     - +9.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 11,237
+     - 1747930 +
+   * - 004
+     - top
+     - clock tree
+     - -216.2
+     - -24,528
+     - -133.0
+     - n/a
+     - n/a
+     - n/a
+     - 1747930 +
+   * - 004
+     - top
+     - global route, stopped
+     - -204.2
+     - n/a
+     - -148.9
+     - 0
+     - n/a
+     - n/a
+     - 1747930 +
+   * - 004
+     - top
+     - clock tree
+     - -6.8
+     - -10
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - 1747930 +
+   * - 005
+     - top
+     - detailed route, stopped
+     - -18.0
+     - n/a
+     - n/a
+     - 0
+     - 18,875
+     - n/a
+     - 1747930 +
+   * - 006
+     - tile
+     - sign-off, timing and layout
+     - +7.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 11,237
+     - 1747930 +
+   * - 002
+     - top
+     - placement
+     - +14.5
+     - 0
+     - 8.3
+     - n/a
+     - n/a
+     - 159,266
+     - 2644403 +
+   * - 004
+     - top
+     - clock tree
+     - -0.3
+     - -0.3
+     - +10.1
+     - n/a
+     - n/a
+     - n/a
+     - 2644403 +
+   * - 005
+     - top
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 6,144
+     - n/a
+     - n/a
+     - 2644403 +
