@@ -272,6 +272,29 @@ def workload():
     case.traffic(*words)
     if case.routed_events != [1024] * 10:
         raise AssertionError(f"workload events route {case.routed_events} hits")
+    # Give each tile half of its row, rows 0 to 7 on side 0 and 8 to 15 on
+    # side 1, and send one track to each tile in each event, in the rows of
+    # one lane after the other. Every hit at a peak then carries a weight, so
+    # the peak's layer flags come from its own hits alone.
+    case.new_phase()
+    case.set_run(0)
+    case.wait_idle()
+    for tile in range(8):
+        low = 16000 * m.tile_row(tile) + 8000 * m.tile_side(tile)
+        case.write(m.window_address(tile, layer), (low + 7999) << 16 | low)
+    case.set_run(1)
+    # Track words carry the low byte of the event ID, so each bit of it is set
+    # in half of these events.
+    words = ([], [])
+    for number, low in enumerate((0x5A, 0xA5, 0x3C, 0xC3, 0x69, 0x96, 0x0F, 0xF0)):
+        hits = []
+        for tile in range(8):
+            azimuth, ip = m.global_cell(tile, number + 8 * m.tile_side(tile), (number + 3 * tile) % 8)
+            hits += case.track(azimuth, ip, [layer] * 3)
+        event = case.event(0xA500_0200 + low, hits)
+        words[0].extend(event[0])
+        words[1].extend(event[1])
+    case.traffic(*words)
     case.new_phase()
     case.wait_idle()
     case.read_counters()
@@ -567,7 +590,7 @@ def receptor_access():
         hits = [case.hit(0, case.rng.randint(0, 0xFFFF), case.rng.randint(0, 0xFFFF)) for _ in range(link_hits)]
         return hits + [case.eoe(event_id)]
 
-    events = {number: (event_words(number), event_words(number)) for number in range(1, 8)}
+    events = {number: (event_words(number), event_words(number)) for number in range(1, 11)}
     # first stop: link 0 just after EOE 1, link 1 inside event 2; both end on event 2
     case.traffic(events[1][0], events[1][1] + events[2][1][:20])
     case.new_phase()
@@ -606,6 +629,19 @@ def receptor_access():
     case.new_phase()
     case.wait_idle()
     case.read_counters()
+    # fourth stop, the first one mirrored: link 1 just after EOE 8 and link 0
+    # inside event 9, so link 1 follows link 0 to event 9 on the compare of IDs
+    case.new_phase()
+    case.set_run(1)
+    case.traffic(events[8][0] + events[9][0][:20], events[8][1])
+    case.new_phase()
+    case.set_run(0)
+    case.read(spare[0], expect=m.ERROR)
+    case.traffic(events[9][0][20:], events[9][1] + events[10][1])
+    assert [len(words) for words in case.pending] == [0, len(events[10][1])]
+    case.new_phase()
+    case.wait_idle()
+    case.read_counters()
     case.save()
 
 
@@ -638,6 +674,25 @@ def register_map():
     for number, key in enumerate(corners):
         case.write(m.receptor_address(*key), 0xA5A5_0000 + number * 0x0101_1111)
     for key in corners:
+        case.read(m.receptor_address(*key))
+    # A receptor write rewrites the whole memory word of eight rows, so each
+    # row of one word is read back right after its write, in every tile.
+    for tile in range(m.TILES):
+        for row in range(16):
+            address = m.receptor_address(tile, 2, row, tile)
+            case.write(address, 0x9E37_79B9 * (16 * tile + row + 1) & m.MASK32)
+            case.read(address)
+    # A settings write reaches every tile at an address that differs from a
+    # layer 0 receptor only in bit 10, so those receptors are read back after it.
+    aliased = [(tile, 0, 4, column) for tile in range(m.TILES) for column in range(3)]
+    aliased += [(tile, 0, 0, 3) for tile in range(m.TILES)]
+    for number, key in enumerate(aliased):
+        case.write(m.receptor_address(*key), 0x5A5A_0000 + number * 0x0001_0203)
+    case.write(m.THRESHOLD, 0x0000_0123)
+    case.write(m.DIST_SHIFT, 5)
+    case.write(m.IP_BAND, 0x0000_0A02)
+    case.write(m.weight_address(3), 0x42)
+    for key in aliased:
         case.read(m.receptor_address(*key))
     # byte, half-word, unaligned and unmapped accesses end with ERROR and change nothing
     for address in (m.THRESHOLD, m.weight_address(3), m.receptor_address(0, 0, 0, 0)):

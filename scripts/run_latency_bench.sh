@@ -3,9 +3,6 @@
 
 set -euo pipefail
 
-# simulator command; the file list follows it
-SIMULATE=${SIMULATE:-"poppy sim --threads 4 --top ness_tf_latency_tb -f"}
-
 cd "$(dirname "$0")/.."
 build=build/tb/latency
 mkdir -p "$build"
@@ -21,13 +18,15 @@ echo "latency bench: collecting sources"
 } > "$build/files.f"
 
 # run it
-echo "latency bench: simulating, log in $build/latency.log"
-$SIMULATE "$build/files.f" +period_ns=0.941 2>&1 | tee "$build/latency.log"
+echo "latency bench: simulating, log in $build/latency.log, simulator messages in $build/latency.err"
+status=0
+tools/simulate.sh "$build/files.f" ness_tf_latency_tb +period_ns=0.941 2> "$build/latency.err" | tee "$build/latency.log" ||
+  status=$?
 
 # report
-if grep -q '^BENCH PASS' "$build/latency.log"; then
+if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$build/latency.log")" = "BENCH PASS" ]; then
   echo "latency bench: passed"
 else
-  echo "latency bench: FAILED"
+  echo "latency bench: FAILED, simulator exit code $status"
   exit 1
 fi

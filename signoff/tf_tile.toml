@@ -46,3 +46,15 @@ output_ns = [0.0, 7.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no synchronizer or reset bypass for scan_mode to act on; the port stays so that every level has the same scan interface"
+
+# The tile's own bench reaches a one-cycle reset and the sequencer's idle
+# level, which its neighbours hide at the top
+[[extra_bench]]
+top = "tf_tile_tb"
+files = ["tb/tf_tile_tb.sv"]
+plusargs = ["+seed=1"]

@@ -13,6 +13,7 @@ module ness_tf_tb;
   localparam int ERROR_LIMIT = 40;
   localparam real HCLK_PERIOD_NS = 4.0;
   localparam real SKEW_NS = 0.2;
+  localparam int STALL_CYCLES = 200;
 
   // record tags
   localparam logic [7:0] TAG_PHASE = 8'h01;
@@ -204,6 +205,7 @@ module ness_tf_tb;
   // hit link drivers
   logic [47:0] link_queue [2][$];
   int link_accepted [2] = '{0, 0};
+  int link_eoes [2] = '{0, 0};
   bit link_enable = 0;
   int gap_percent = 0;
 
@@ -212,6 +214,8 @@ module ness_tf_tb;
       if (hit_valid[link] && hit_ready[link] === 1'b1 && link_queue[link].size() != 0) begin
         void'(link_queue[link].pop_front());
         link_accepted[link]++;
+        if (hit_data[link][47])
+          link_eoes[link]++;
       end
       if (!link_enable || link_queue[link].size() == 0) begin
         hit_valid[link] <= 1'b0;
@@ -232,6 +236,8 @@ module ness_tf_tb;
   longint exit_cycle [2][$];
   bit monitor_on = 0;
   int ready_percent = 100;
+  int stall_permille = 0;
+  int stall_left [2] = '{0, 0};
   bit [1:0] track_held = '0;
   logic [63:0] track_held_data [2];
 
@@ -307,7 +313,13 @@ module ness_tf_tb;
         track_held[link] = trk_valid[link] === 1'b1 && !trk_ready[link];
         track_held_data[link] = trk_data[link];
       end
-      trk_ready[link] <= ready_percent >= 100 || $urandom_range(99) < ready_percent;
+      // Hold ready low now and then for long enough to fill every queue of the
+      // track chain and the tiles' output queues behind it.
+      if (stall_left[link] != 0)
+        stall_left[link]--;
+      else if (stall_permille != 0 && $urandom_range(999) < stall_permille)
+        stall_left[link] = STALL_CYCLES;
+      trk_ready[link] <= stall_left[link] == 0 && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
     end
   end
 
@@ -558,6 +570,31 @@ module ness_tf_tb;
         && link_queue[0].size() <= left_words[phase][0] && link_queue[1].size() <= left_words[phase][1];
   endfunction
 
+  // A merger closes an event whenever both links have an EOE word waiting,
+  // and takes at most one from each, so it has closed at least as many events
+  // as the link with fewer EOE words has sent. STATUS.IDLE may show only once
+  // all of those events have left.
+  bit watch_status = 0;
+  bit waiting = 0;
+  int status_reads = 0;
+  int idle_reads = 0;
+
+  task automatic poll_status();
+    logic [31:0] status;
+    int closed;
+    while (waiting) begin
+      closed = link_eoes[0] < link_eoes[1] ? link_eoes[0] : link_eoes[1];
+      ahb_read(STATUS_ADDRESS, status);
+      status_reads++;
+      if (status[0] === 1'b1) begin
+        idle_reads++;
+        if (seen_events[0] < closed || seen_events[1] < closed)
+          fail($sformatf("STATUS %h shows IDLE with %0d events closed and %0d and %0d out", status, closed,
+                         seen_events[0], seen_events[1]));
+      end
+    end
+  endtask
+
   task automatic wait_phase(int phase);
     longint limit;
     longint waited;
@@ -566,10 +603,18 @@ module ness_tf_tb;
     limit = 20000 + 40 * (longint'(phase_words[phase][0]) + longint'(phase_words[phase][1]))
           + 4000 * longint'(events);
     waited = 0;
-    while (!phase_done(phase) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
+    waiting = 1;
+    fork
+      if (watch_status)
+        poll_status();
+      begin
+        while (!phase_done(phase) && waited < limit) begin
+          @(posedge clk);
+          waited++;
+        end
+        waiting = 0;
+      end
+    join
     if (!phase_done(phase)) begin
       fail($sformatf("phase %0d not done after %0d cycles: events %0d/%0d and %0d/%0d, %s",
                      phase, waited, seen_events[0], events_through[phase][0], seen_events[1],
@@ -795,7 +840,15 @@ module ness_tf_tb;
                last_exit - first_exit);
       $display("FIGURE routed_hits_per_kcycle %0d", hits * 1000 / (last_exit - first_exit));
     end
-    do_phase(2);
+    // Stall both track links at the start of the single-track events, so that
+    // every output and chain queue fills before they drain.
+    stall_permille = 3;
+    watch_status = 1;
+    run_accesses(2);
+    stall_left = '{4000, 4000};
+    start_traffic(2);
+    wait_phase(2);
+    run_phases(3, phase_count - 1);
   endtask
 
   task automatic run_core_reset();
@@ -977,12 +1030,16 @@ module ness_tf_tb;
     stop_links(5);
     run_phases(6, 7);
     stop_links(8);
-    run_phases(9, phase_count - 1);
+    run_phases(9, 10);
+    stop_links(11);
+    run_phases(12, phase_count - 1);
   endtask
 
-  task automatic run_generic(int gap, int ready);
+  task automatic run_generic(int gap, int ready, int stall = 0);
     gap_percent = gap;
     ready_percent = ready;
+    stall_permille = stall;
+    watch_status = 1;
     run_phases(0, phase_count - 1);
   endtask
 
@@ -994,6 +1051,8 @@ module ness_tf_tb;
       if (got_tracks[link].size() != 0)
         fail($sformatf("link %0d: %0d track words without their EOE word", link, got_tracks[link].size()));
     end
+    if (status_reads != 0)
+      $display("[%0d] %0d STATUS reads during traffic, %0d of them IDLE", cycle, status_reads, idle_reads);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1051,10 +1110,10 @@ module ness_tf_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "reset_pulses": run_reset_pulses();
-      "prompt_tracks": run_generic(30, 50);
-      "sparse_events": run_generic(30, 50);
+      "prompt_tracks": run_generic(30, 50, 3);
+      "sparse_events": run_generic(30, 50, 3);
       "dropped_eoe": run_generic(40, 60);
-      "overflow": run_generic(10, 80);
+      "overflow": run_generic(10, 80, 3);
       "receptor_access": run_receptor_access();
       "register_map": run_generic(0, 100);
       "routing": run_generic(50, 40);

@@ -1,0 +1,7 @@
+# Netlist of a placed layout
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+write_verilog $::env(NETLIST)
