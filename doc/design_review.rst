@@ -239,8 +239,12 @@ plan through again, with the fixes above in place.
        488 ps from the clock pin, against about 510 ps of insertion,
        clock-to-Q and output buffer.
      - high
-     - The link port registers are clocked from an early branch near the
-       clock pin, with an insertion limit and the budget to the balanced tree
-       given in "Ness-TF plan, Clocking".
-     - top timing runs after the clock tree pass (*planned*)
+     - Planned: the link port registers on an early branch near the clock
+       pin. Tried at 190 to 320 ps against a balanced insertion of about
+       670 ps, it left 340 to 470 ps of skew into the link receivers' logic
+       and failed setup and hold (runs/004). The budgets are met from the
+       registers' mean arrival, and the integration notes state the
+       insertion. A true early branch needs port registers with no logic
+       fan-in.
+     - top clock tree runs (runs/004)
      - open

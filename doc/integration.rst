@@ -61,10 +61,16 @@ every other port, functional mode                           375 ps
 every port, shift mode                                      3.0 ns
 ==============================================  ==========  ===============
 
-The budgets do not include the block's clock insertion. The Liberty views
-include it in their clock-to-output and setup arcs. The link port registers
-are planned on an early branch of the clock tree to keep that insertion short,
-and this is still open (see "Ness-TF design review, Later review of the
+The budgets count from the mean arrival of ``clk`` at the port registers,
+as the sign-off times them, and do not include the block's clock insertion.
+The top's clock tree is balanced to the tiles, so every register of the block,
+the link port registers included, is reached about 670 ps after the ``clk``
+pin at the slow corner (estimate from the placed top with its clock tree,
+runs/004). Your clock tree must therefore deliver ``clk`` to the block's pin
+that much earlier than to the registers that talk to the links, or the
+Liberty view of the whole block, which carries the insertion in its arcs,
+must be timed as it is. An early branch for the link port registers alone
+was tried and is still open (see "Ness-TF design review, Later review of the
 plan", case 6).
 
 Clocks and resets
