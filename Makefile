@@ -105,7 +105,7 @@ $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
 $(eval $(call stage_key,ness_tf,cts,place,$(TOP_CTS)))
 $(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_layers.tcl route_gate.tcl) tools/pnr.tcl))
 $(eval $(call stage_key,ness_tf,route,grt,))
-$(eval $(call stage_key,ness_tf,final,route,))
+$(eval $(call stage_key,ness_tf,final,route,flow/scripts/top_final_report.tcl))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key))
 
 $(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done
@@ -189,3 +189,6 @@ clean:
 .PHONY: model
 model:
 	scripts/run_models.sh
+
+# Own checks beside sign-off: flat timing, layout targets, bus plan
+include scripts/checks.mk

@@ -129,8 +129,8 @@ Tile pins
 ---------
 
 In the master the spine edge is the west edge. The pins are placed by
-``tile_pins.tcl`` through constraints on the pin placer, on M4 and M6 for the
-west edge and on M5 for the north and south edges.
+``tile_pins.tcl``, on M4 and M6 for the west edge through constraints on the
+pin placer, and on M5 for the north and south edges at fixed places.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,8 @@ west edge and on M5 for the north and south edges.
      - the southmost 6 um
    * - ``xn_*``
      - north
-     - free along the edge
+     - spread evenly over the edge, handshakes first from the west, then the
+       data bits in pairs (``xn_tx_data[i]``, ``xn_rx_data[i]``)
    * - ``xs_*``
      - south
      - each at the x of the north pin that the tile below drives or reads
@@ -167,6 +168,14 @@ The south pins mirror the north pins in pairs: ``xs_rx_data[i]`` lies under
 handshakes alike (``xs_rx_valid`` under ``xn_tx_valid``). A tile's north
 transmitter then sits exactly under the south receiver of the tile above, so a
 column of tiles wires straight across its channels, in both orientations.
+
+At the top only M7 is open over the tiles, and the azimuth wrap runs straight
+over a whole tile column, so each of the 262 wrap nets of a column needs an M7
+track of its own over its pins. The pin pitch is therefore the widest multiple
+of 0.192 um (4 M5 tracks and 3 M7 tracks) at which the 262 pins fit between
+the core margins. On the 138.672 um edge this is 0.384 um, and the pins span
+100.2 um from 19.212 um. At the former 0.096 um, two wrap nets shared an M7
+track over a whole tile and detailed routing stalled on about 15,000 shorts.
 
 Top floorplan
 -------------
@@ -181,19 +190,30 @@ the tile's abstract:
    * - Dimension
      - Size
    * - width: 2 tiles, the spine and a 1.296 um margin at each side,
-       2 x 139.536 + 40.176 + 2 x 1.296
-     - 321.84 um
-   * - height: 4 tiles, 3 channels of 8.1 um, 5.4 um at each end and a
-       1.08 um margin at each end, 4 x 139.59 + 3 x 8.1 + 2 x 5.4 + 2 x 1.08
-     - 595.62 um
-   * - aspect ratio, 595.62 / 321.84
-     - 1.85
+       2 x 138.672 + 48.384 + 2 x 1.296
+     - 328.32 um
+   * - height: 4 tiles, 3 channels of 8.1 um, 16.2 um at the south end,
+       5.4 um at the north end and a 1.08 um margin at each end,
+       4 x 137.97 + 3 x 8.1 + 16.2 + 5.4 + 2 x 1.08
+     - 599.94 um
+   * - aspect ratio, 599.94 / 328.32
+     - 1.83
+
+The spine is 48.384 um wide (112 times 0.432 um, so that the right-hand tiles
+stay on the tracks), 8.2 um more than the 40 um that the vertical buses
+need. The extra width and the taller south end are room for the hub, the
+ports and the buses of both columns, which all meet at the south end of the
+spine. With a 40.176 um spine and 5.4 um at the south end, the hub's logic,
+port buffers and hold buffers did not fit beside its registers. Port buffers
+went into the end strip under the row-0 tiles and above the hub, so that
+about 500 port and bus nets crossed the hub, and global routing overflowed
+there (GRT-1286, 1,980 nets across the edge against 2,289 tracks).
 
 ``top_macros.tcl`` reads each tile's number from the constants on its
 ``tile_id`` pins and places tile {row, side} in that row, R0 on the right of
 the spine and MY on the left, so that column 0 of every tile faces the spine.
 ``place_macro`` puts each tile on the track grid, which makes the channels
-8.06 to 8.25 um, below the 10 um limit. The end strips are where the wrap turns
+8.1 um, below the 10 um limit. The end strips are where the wrap turns
 into the ``xn_`` pins of row 3 and the ``xs_`` pins of row 0.
 
 ``top_hub.tcl`` keeps the hub's registers (link receivers, window match,
@@ -201,7 +221,7 @@ dispatchers, AHB-Lite slave, register crossing, reset control and output link
 registers) in a region across the spine at its south end, beside the ports.
 The region is sized from the hub's share of the spine's registers, at the
 spine's cell area per register and a density of one half, which gives about
-23 um. The hub's logic follows its registers, and other cells may share the
+21 um. The hub's logic follows its registers, and other cells may share the
 region. Without it the placer put the link receivers 300 um up the spine,
 away from their ports. The stock macro placer's halo is set to the rows'
 keep-out (``MACRO_PLACE_HALO``), since its default of 10 um would close the
@@ -251,7 +271,9 @@ Power grid
 
 The tile keeps M7 free of supply. Vias from M6 to M7 are placed at a cut pitch
 of 0.34 by 0.08 um, and from M8 to M9 at 0.114 um, because the defaults of
-``pdngen`` break the via spacing rules above M6.
+``pdngen`` break the via spacing rules above M6. The VDD and VSS straps of a
+pair on M8 and M9 stand 1.0 um apart, the spacing that the rules require
+between wires over 1 um wide.
 
 Static IR drop is checked by the sign-off command at the power of the
 workload. The tile is fed over its M6 supply pins, and its limit is 1.0%. The
@@ -264,7 +286,7 @@ the VDD points:
 ===========  ======================  =========================  ======
 Net          Straps (x, um)          Points (y, um)             Count
 ===========  ======================  =========================  ======
-``VDD``      7.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 13      104
+``VDD``      7.896 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112
 ``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91
 ===========  ======================  =========================  ======
 
@@ -388,20 +410,24 @@ routing, because the layer ranges of placement do not stay with the database.
 
 Global routing repairs setup and hold on its own routes. ``route_gate.tcl``
 then stops the level before detailed routing when setup on the global routes
-misses by more than 20 ps, and the global router stops on any overflow that
-it cannot place on free tracks. Detailed routing ends after at most 30
-iterations, and the level stops when it leaves a violation. Fill takes filler
-cells alone, of every threshold, since the platform's decap cells, placed after
-routing, can break the spacing to wires.
+misses by more than the level's limit (20 ps for the tile, 50 ps for the top),
+and the global router stops on any overflow that it cannot place on free
+tracks. Detailed routing ends after at most 30 iterations, and the level stops
+when it leaves a violation. Fill takes filler cells alone, of every threshold,
+since the platform's decap cells, placed after routing, can break the spacing
+to wires.
 
-The top does not route yet. Over the tiles only M7 is open, and the tile's
-north and south pins stand 0.096 um apart over the western 80 um of its edges,
-while M7 has a pitch of 0.064 um. Detailed routing left about 15,000 shorts
-between pairs of wrap segments on one M7 track and stopped improving. The
-tile's north and south pins are to be spread over the whole edge at a
-multiple of the M7 pitch. On the latest RTL, global routing already stops
-with overflow at the south end of the spine, between the two tiles of row 0
-(1,980 nets across the edge of that area against 2,289 tracks).
+The top routes without overflow and with no violation left. Detailed routing
+cleared the wrap's M7 shorts in its third iteration, once the tile's north and
+south pins stood 0.384 um apart (see `Tile pins`_). The top's limit is wider
+because the top M7 straps (a VDD and VSS pair 1.216 um wide every 10.8 um) lie
+over about one pin in eight. The wrap nets of those pins step aside in the
+channels, and global routing reads them 25 to 45 ps short, while after
+detailed routing and extraction they meet.
+
+The platform leaves M8 and M9 without resistance, which stops the drop
+analysis of the top's final report. ``top_final_report.tcl`` gives them the
+values of the extraction rules.
 
 Views and layout
 ----------------

@@ -161,3 +161,43 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - 2644403 +
+   * - 007
+     - tile
+     - GDS and views
+     - +23.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 11,205
+     - 79b83af +
+   * - 008
+     - top
+     - GDS, supply spacing faults
+     - -22.0
+     - -30.6
+     - +5.5
+     - 0
+     - 43
+     - 161,000
+     - 79b83af +
+   * - 008
+     - top
+     - GDS
+     - +17.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 160,985
+     - 79b83af +
+   * - 008
+     - top
+     - sign-off, timing and layout (part)
+     - -7.9
+     - -27.7
+     - met
+     - 0
+     - 0
+     - 160,985
+     - 79b83af +

@@ -31,17 +31,20 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Floorplan from the tile's size: four rows of mirrored pairs about a spine,
-# channels between the rows and at both ends for the vertical exchange.
+# channels between the rows and at both ends for the vertical exchange. The
+# south end is taller, since the hub, the ports and the buses of both columns
+# meet there.
 TILE_SIZE              := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
 export TILE_WIDTH       = $(word 1,$(TILE_SIZE))
 export TILE_HEIGHT      = $(word 2,$(TILE_SIZE))
-export SPINE_WIDTH      = 40.176
+export SPINE_WIDTH      = 48.384
 export ROW_CHANNEL      = 8.1
+export SOUTH_CHANNEL    = 16.2
 export END_CHANNEL      = 5.4
 export CORE_MARGIN_X    = 1.296
 export CORE_MARGIN_Y    = 1.08
 export CORE_AREA        = $(shell awk 'BEGIN { \
-  w = 2 * $(TILE_WIDTH) + $(SPINE_WIDTH); h = 4 * $(TILE_HEIGHT) + 3 * $(ROW_CHANNEL) + 2 * $(END_CHANNEL); \
+  w = 2 * $(TILE_WIDTH) + $(SPINE_WIDTH); h = 4 * $(TILE_HEIGHT) + 3 * $(ROW_CHANNEL) + $(SOUTH_CHANNEL) + $(END_CHANNEL); \
   printf "%.3f %.3f %.3f %.3f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), $(CORE_MARGIN_X) + w, $(CORE_MARGIN_Y) + h }')
 export DIE_AREA         = $(shell awk 'BEGIN { split("$(CORE_AREA)", c, " "); \
   printf "0 0 %.3f %.3f", c[3] + $(CORE_MARGIN_X), c[4] + $(CORE_MARGIN_Y) }')
@@ -102,12 +105,18 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_layers.tcl
 export WRAP_ROUTE_LAYERS = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_gate.tcl
-export ROUTE_START_SLACK = -20
+# Wrap nets whose tile pins lie under an M7 strap read 25 to 45 ps short on
+# global routes and meet once routed and extracted, so the top's gate allows
+# them.
+export ROUTE_START_SLACK = -50
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # fill of each threshold, without decaps: the platform would add them after
 # routing, where they can break the spacing to wires
 override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# final report, with resistance on the supply layers
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final_report.tcl
 
 # layout, with the routed tile's own
 export ADDITIONAL_GDS   = $(WORK_HOME)/../tf_tile/results/asap7/tf_tile/base/6_final.gds

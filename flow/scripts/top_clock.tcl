@@ -33,7 +33,8 @@ proc trunk_buffer {name x y input {cell ""}} {
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  # Name the net apart from the buffer: a Verilog netlist can't hold both.
+  set output [odb::dbNet_create [ord::get_db_block] "${name}_out"]
   [$inst findITerm Y] connect $output
   $output setSigType CLOCK
   set width [$master getWidth]

@@ -50,7 +50,7 @@ proc delay_tap {tap index} {
   set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
   set delay [odb::dbInst_create $block $master "${tap}_delay_$index"]
   [$delay findITerm A] connect $feed
-  set net [odb::dbNet_create $block "${tap}_delay_$index"]
+  set net [odb::dbNet_create $block "${tap}_delay_${index}_out"]
   $net setSigType CLOCK
   [$delay findITerm Y] connect $net
   $inst setDoNotTouch 0

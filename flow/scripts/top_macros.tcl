@@ -14,7 +14,7 @@ set core_urx [expr {[$core xMax] / double($dbu)}]
 foreach {number inst} [tile_numbers] {
   set row [expr {$number >> 1}]
   set side [expr {$number & 1}]
-  set y [expr {$core_lly + $::env(END_CHANNEL) + $row * ($::env(TILE_HEIGHT) + $::env(ROW_CHANNEL))}]
+  set y [expr {$core_lly + $::env(SOUTH_CHANNEL) + $row * ($::env(TILE_HEIGHT) + $::env(ROW_CHANNEL))}]
   if {$side} {
     set x [expr {$core_urx - $::env(TILE_WIDTH)}]
     set orientation R0

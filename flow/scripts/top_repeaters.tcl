@@ -58,7 +58,8 @@ puts "wrap: [expr {[llength $wraps] / 3}] nets skip a tile row"
 # strip and on the straight line between its pins, and one in the end strip
 # beside a driver on the die's outer rows, so that the tile's port buffer
 # drives no long wire. The repeaters stay fixed through global placement and
-# are legalized with the other cells.
+# are legalized with the other cells. Each output net is named apart from its
+# repeater, since a Verilog netlist can't hold both under one name.
 set index 0
 set repeaters 0
 foreach {net driver load} $wraps {
@@ -85,7 +86,7 @@ foreach {net driver load} $wraps {
     set name "wrap_${index}_$stage"
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $feed
-    set feed [odb::dbNet_create $block $name]
+    set feed [odb::dbNet_create $block "${name}_out"]
     [$inst findITerm Y] connect $feed
     set width [$master getWidth]
     $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - [$master getHeight] / 2)}]
