@@ -195,7 +195,7 @@ peak finder's copy         final responses and flags             the tile's own 
                                                                  and all five outgoing transfers are acknowledged
 receive registers (5)      one neighbour edge each               the tile's own peak finder has finished the event
                                                                  (the acknowledge is then sent)
-output queue (4 words)     track words and the tile's EOE        the track chain returns a credit
+output queue (2 words)     track words and the tile's EOE        the track chain returns a credit
 =========================  ====================================  ====================================================
 
 The ping-pong pair of hit buffers (``fakeram_256x64``) lets one bank fill with
@@ -278,6 +278,20 @@ corner, and with clock-to-Q, setup and uncertainty the transfer uses about
 350 ps of the 941 ps cycle *(estimate)*. The 3 spare cycles allow pipeline
 registers on a link later without a change of protocol, since only one
 transfer is in flight, but none is planned.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2644403, and later changes need a reason from a
+report, a review or a failing test. At the freeze the tile has 8 lanes,
+25,264 synthesized cells and 10,529 registers, and the spine 28,354 cells and
+10,082 registers. The routed tile measures 138.672 x 137.97 um (19,133
+um\ :sup:`2`). Its cells and macros fill 56.1% of the core after placement
+and 60.2% after the clock tree and repair. The die measures 328.32 x 599.94 um
+(aspect ratio 1.83), with a 48.384 um spine, 8.1 um channels between the
+tile rows and a 16.2 um strip at the south end for the hub. These figures
+come from the runs in records 007 to 009, and they replace the first
+estimates below.
 
 Floorplan
 ---------

@@ -201,3 +201,23 @@ design area that the flow reports (with the macros).
      - 0
      - 160,985
      - 79b83af +
+   * - 009
+     - tile
+     - sign-off PASS
+     - +7.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 19,133
+     - 79b83af
+   * - 009
+     - both, flat
+     - flat timing
+     - -47.3
+     - -919
+     - -74.8
+     - n/a
+     - n/a
+     - n/a
+     - 9aa89cd
