@@ -207,7 +207,7 @@ spine. With a 40.176 um spine and 5.4 um at the south end, the hub's logic,
 port buffers and hold buffers did not fit beside its registers. Port buffers
 went into the end strip under the row-0 tiles and above the hub, so that
 about 500 port and bus nets crossed the hub, and global routing overflowed
-there (GRT-1286, 1,980 nets across the edge against 2,289 tracks).
+there (1,980 nets across the edge against 2,289 tracks).
 
 ``top_macros.tcl`` reads each tile's number from the constants on its
 ``tile_id`` pins and places tile {row, side} in that row, R0 on the right of

@@ -22,4 +22,4 @@ With 8 lanes a tile takes 16 cycles per hit, so the array sustains one
 routed hit every two cycles. The throughput goal of 990 routed hits per
 1,000 cycles assumes 16 lanes and cannot be met at 8. It is listed as
 pending with the measured figure. Both runs estimated the clock as met
-(FLOW-040: 0 ps and 1 ps to spare before layout).
+(by the synthesis estimate of the layout, 0 ps and 1 ps to spare).

@@ -32,7 +32,7 @@ global route         1747930 +    +13.6      0         n/a        0           n/
 final, extracted     1747930 +    +9.4       0         n/a        0           0     11,237
 ===================  ===========  =========  ========  =========  ==========  ====  ============
 
-Global routing left no edge over its track count (GRT-9010: 14 gcell edges
+Global routing left no edge over its track count (14 gcell edges
 over the derated capacity, all with free tracks), and detailed routing ended
 clean in its 5th iteration. The tile's clock tree reaches its registers at 192
 to 234 ps (rising edge) at the slow corner, as its Liberty view gives it.

@@ -5,10 +5,10 @@ The top (RTL of 1747930 with uncommitted flow changes) was taken from its
 clock tree of record 004 through global routing, with the wrap on M7, the
 clock trunk on M7 and the long nets on M6 to M7. Global routing left no edge
 over its track count, though many over the derated capacity, and met the gate
-before detailed routing::
+before detailed routing. The router counted 4,479 gcell edges over the
+derated capacity by 7,703 tracks, all with free tracks, and its tightest area,
+(176.7, 22.8) to (179.0, 25.1) um, at 130% of what detailed routing can fill::
 
-    [INFO GRT-9010] 4479 gcell edges exceed the adjusted capacity by 7703 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (176.7, 22.8) (179.0, 25.1) um: 130% of what detailed routing can fill; 0.5% of the die is above 100%.
     route gate: worst setup slack -18.0 ps on global routes, limit -20 ps
 
 Detailed routing fell from 34,939 violations to 18,875 in four iterations and
@@ -42,11 +42,10 @@ back at -20 ps.
 
 On the RTL of 2644403, with 208 long nets (up from 34) and the hub region
 26 um tall, global routing itself stops with overflow at the south end of the
-spine, between the two tiles of row 0, and detailed routing does not start::
-
-    [INFO GRT-1286] Routing has little room in the area from (139.1, 0.0) to (180.7, 110.0) um:
-      1980 nets must cross its edge, and at these settings the router counts 2289 tracks across it.
-    [ERROR GRT-0116] Global routing finished with congestion.
+spine, between the two tiles of row 0, and detailed routing does not start.
+The router reported the area from (139.1, 0.0) to (180.7, 110.0) um, where
+1,980 nets must cross its edge against 2,289 tracks, and ended with
+congestion.
 
 What stays open
 ---------------

@@ -43,10 +43,11 @@ were. On the earlier placement three quarters of the 208 nets over 140 um
 were the hit broadcast to rows 2 and 3 and the track chains, which the plan
 puts on M7 anyway.
 
-Global routing then ended without overflow::
+Global routing then ended without overflow. The router counted 187 gcell
+edges over the derated capacity by 222 tracks, all with free tracks, and its
+tightest area at 110% of what detailed routing can fill, with none of the die
+over 100%::
 
-    [INFO GRT-9010] 187 gcell edges exceed the adjusted capacity by 222 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (187.0, 2.3) (189.2, 4.6) um: 110% of what detailed routing can fill; 0.0% of the die is above 100%.
     route gate: worst setup slack -24.7 ps on global routes, limit -20 ps
 
 With the gate lowered for this run alone, detailed routing cleared the wrap's
