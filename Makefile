@@ -192,3 +192,19 @@ model:
 
 # Own checks beside sign-off: flat timing, layout targets, bus plan
 include scripts/checks.mk
+
+# Whole sign-off: both levels to GDS, the sign-off command on the tile and
+# then the top, and the project's own checks. Each step runs even when an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: gds-tile views-tile gds-top
+	@status=0; \
+	signoff run signoff/tf_tile.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/ness_tf.toml -j $(NUM_CORES) || status=1; \
+	scripts/run_latency_bench.sh || status=1; \
+	scripts/check_reset_x.sh || status=1; \
+	scripts/scan_shift_sim.sh || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory bus-plan || status=1; \
+	exit $$status
