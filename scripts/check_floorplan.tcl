@@ -96,7 +96,8 @@ proc scan_loads {net} {
         lappend found flop $inst
       } elseif {[$inst isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
         lappend found block [list $inst [[$iterm getMTerm] getName]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
+        # any buffer or inverter, the clock-class ones that repair may use too
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }

@@ -17,12 +17,16 @@ proc span {low high} { format "%.3f-%.3f" $low $high }
 
 # Spread the partner exchange along the spine edge, each row's bits at the
 # height of that row (row 0 at the south).
+# The region keeps a pin's width inside the row's ends, so that no pin
+# centre falls on the next row's boundary.
 set row_height [expr {$height / $rows}]
+set inset 0.1
 for {set row 0} {$row < $rows} {incr row} {
   set low [expr {$row * $row_height}]
   set pins [concat [bits xp_tx_data [expr {16 * $row}] [expr {16 * $row + 15}]] \
                    [bits xp_rx_data [expr {16 * $row}] [expr {16 * $row + 15}]]]
-  set_io_pin_constraint -pin_names $pins -region left:[span $low [expr {$low + $row_height}]]
+  set_io_pin_constraint -pin_names $pins \
+    -region left:[span [expr {$low + $inset}] [expr {$low + $row_height - $inset}]]
 }
 
 # Put the clock at the middle of the spine edge, and the spine's buses, the
