@@ -425,7 +425,10 @@ module ness_tf (
     );
   end
 
-  // Drive the track links from a head register with one spare entry
+  // Drive the track links from two entries, written and read in turn. The
+  // ready input moves only the read pointer, the count and the credit, so it
+  // loads no data register: with ready selecting 128 data loads, the first
+  // routed top missed setup from trk0_ready by 7.9 ps.
   logic        trk_valid [2];
   logic [63:0] trk_data [2];
   logic        trk_ready [2];
@@ -440,46 +443,45 @@ module ness_tf (
   assign trk1_data    = trk_data[1];
 
   for (genvar c = 0; c < 2; c++) begin : g_output
-    logic        spare_valid;
-    logic [63:0] spare_data;
-    logic        head_free;
+    logic [63:0] entry [2];
+    logic        write_ptr;
+    logic        read_ptr;
+    logic [1:0]  count;
     logic        leave;
 
-    assign leave     = trk_valid[c] && trk_ready[c];
-    assign head_free = !trk_valid[c] || trk_ready[c];
+    // The chain sends only with a credit, and it holds two, so a word that
+    // arrives always finds a free entry.
+    assign trk_valid[c] = (count != 2'd0);
+    assign trk_data[c]  = entry[read_ptr];
+    assign leave        = trk_valid[c] && trk_ready[c];
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        trk_valid[c]       <= 1'b0;
-        spare_valid        <= 1'b0;
+        write_ptr          <= 1'b0;
+        read_ptr           <= 1'b0;
+        count              <= 2'd0;
         chain_credit[c][0] <= 1'b0;
         events_out[c]      <= 1'b0;
       end else begin
-        if (head_free) begin
-          trk_valid[c] <= spare_valid || chain_valid[c][0];
-          spare_valid  <= spare_valid && chain_valid[c][0];
-        end else if (chain_valid[c][0]) begin
-          spare_valid <= 1'b1;
+        if (chain_valid[c][0]) begin
+          write_ptr <= !write_ptr;
         end
+        if (leave) begin
+          read_ptr <= !read_ptr;
+        end
+        count              <= count + {1'b0, chain_valid[c][0]} - {1'b0, leave};
         chain_credit[c][0] <= leave;
         events_out[c]      <= leave && trk_data[c][63];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (head_free) begin
-        if (spare_valid) begin
-          trk_data[c] <= spare_data;
-        end else if (chain_valid[c][0]) begin
-          trk_data[c] <= chain_data[c][0];
-        end
-      end
-      if (chain_valid[c][0] && (spare_valid || !head_free)) begin
-        spare_data <= chain_data[c][0];
+      if (chain_valid[c][0]) begin
+        entry[write_ptr] <= chain_data[c][0];
       end
     end
 
-    assign output_idle[c] = !trk_valid[c] && !spare_valid;
+    assign output_idle[c] = (count == 2'd0);
   end
 
   // Collect the hub idle level
