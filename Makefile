@@ -26,11 +26,11 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 # A stage runs again only when the hash of its inputs changes: its files, the
-# settings given on the command line (but the thread count) and the key of the
-# stage before. The key file is rewritten only then, so make sees a new date
-# only then.
+# settings given on the command line (but the thread count and the build
+# folder) and the key of the stage before. The key file is rewritten only
+# then, so make sees a new date only then.
 # $(1) level, $(2) stage, $(3) stage before, $(4) input files
-KEY_SETTINGS = $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
+KEY_SETTINGS = $(filter-out NUM_CORES=% BUILD=%,$(MAKEOVERRIDES))
 
 define stage_key
 $(BUILD)/$(1)/$(2).key: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
@@ -105,7 +105,8 @@ $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
 $(eval $(call stage_key,ness_tf,cts,place,$(TOP_CTS)))
 $(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_layers.tcl route_gate.tcl) tools/pnr.tcl))
 $(eval $(call stage_key,ness_tf,route,grt,))
-$(eval $(call stage_key,ness_tf,final,route,flow/scripts/top_final_report.tcl))
+$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk flow/scripts/eco.tcl))
+$(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key))
 
 $(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done
@@ -122,6 +123,13 @@ $(eval $(call flow_stage,ness_tf,gds,do-gds))
 $(BUILD)/ness_tf/route.done: $(BUILD)/ness_tf/route.key
 	$(call flow,ness_tf) $(ROUTE_TARGETS)
 	$(call route_clean,ness_tf)
+	cp $(call results,ness_tf)/5_2_route.odb $(call results,ness_tf)/5_2_route_routed.odb
+	@touch $@
+
+# Timing ECO on the routed top, from its routed database
+$(BUILD)/ness_tf/eco.done: $(BUILD)/ness_tf/eco.key
+	$(call flow,ness_tf) -f $(PROJECT_DIR)/flow/eco.mk do-eco
+	$(call route_clean,ness_tf)
 	@touch $@
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile gds-tile views-tile
@@ -134,12 +142,13 @@ route-tile: $(BUILD)/tf_tile/final.done
 gds-tile: $(BUILD)/tf_tile/gds.done
 views-tile: $(BUILD)/tf_tile/views.done
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top eco-top route-top gds-top
 synth-top: $(BUILD)/ness_tf/synth.done
 floorplan-top: $(BUILD)/ness_tf/floorplan.done
 place-top: $(BUILD)/ness_tf/place.done
 cts-top: $(BUILD)/ness_tf/cts.done
 grt-top: $(BUILD)/ness_tf/grt.done
+eco-top: $(BUILD)/ness_tf/eco.done
 route-top: $(BUILD)/ness_tf/final.done
 gds-top: $(BUILD)/ness_tf/gds.done
 
