@@ -48,11 +48,14 @@ tool reads the corner's libraries, the final netlists of the tile and the top
 tile's once for each of the eight instances (``read_spef -path``), and reads
 the top's constraints of that mode with the scan controls held as sign-off
 holds them. The clocks are propagated, and the port budgets are taken from
-the built tree as in sign-off. A run fails when a loaded net other than a tie
+the built tree as in sign-off. Note that the mean clock arrival then counts
+the tiles' registers as well, while the top's sign-off counts only the top's
+own, so a port path gets the same budget in both only when the tiles' and
+the top's registers are clocked together. A run fails when a loaded net other than a tie
 cell's has no parasitics.
 
 Each run writes ``build/own/flat_timing/routed/MODE_CORNER.rpt`` and a file
-of full paths beside it. The report holds lines of four kinds:
+of full paths beside it. The report holds lines of five kinds:
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +69,8 @@ of full paths beside it. The report holds lines of four kinds:
      - WNS, TNS and worst slack of setup and of hold, in ps
    * - ``crossing``
      - the ten worst setup and hold paths through a tile pin
+   * - ``worst``
+     - the ten worst setup and hold paths anywhere, inside a tile or not
    * - ``bus``
      - the worst setup and hold path of each bus of the bus plan
 

@@ -132,6 +132,16 @@ foreach {side delay} {setup max hold min} {
   report_checks -through $boundary -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {capacitance slew fanout} >> $paths
 }
+# report the worst paths anywhere, inside a tile or not
+foreach {side delay} {setup max hold min} {
+  foreach pair [worst_paths $delay 10] {
+    lassign $pair slack end
+    say [format "worst %s %s %s %.1f %s -> %s" $mode $corner $side $slack \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {capacitance slew fanout} >> $paths
+}
 say "flat_timing: full paths in $paths"
 
 # select the buses by tile pins or by launching registers
