@@ -304,9 +304,15 @@ placed top missed by 314 ps, all on the wrap. ``top_repeaters.tcl`` therefore
 builds the wrap before global placement:
 
 - every net from one tile to another that skips a row (600 nets) gets a
-  repeater (BUFx4f) in each channel that it crosses, on the straight line
-  between its pins, and one in the end strip beside a driver on an outer row,
-  so that the tile's port buffer drives no long wire;
+  repeater (BUFx6f in LVT, ``WRAP_REPEATER``) in each channel that it
+  crosses, on the straight line between its pins, and one in the end strip
+  beside a driver on an outer row, so that the tile's port buffer drives no
+  long wire;
+- a diagonal load on an outer row, whose pins are on the spine edge, gets one
+  in the end strip as well, so that the last repeater drives no wire along a
+  whole tile row. A load on a tile's north or south edge keeps its wire over
+  the tile: a repeater below its pin put two wrap nets on one M7 track
+  (runs/010);
 - the repeaters are fixed through global placement, released for
   legalization, and kept from repair (``dont_touch`` on the cells and nets);
 - the wrap is estimated and routed on M7 over the tile column.
@@ -376,11 +382,25 @@ trees below it (``-clk_nets``):
      - beside the root; the link port registers
 
 Every row tap sits at the same depth, and the tree builder balances each
-row's registers against the insertion delay that the tile's timing view gives
-for its clock pin (192 to 300 ps at the slow corner). The hub has no tile to
-balance against, so ``top_clock_balance.tcl`` puts delay buffers ahead of its
-tap until its registers arrive with the rows' registers (11 buffers, within
-half a buffer).
+row's free registers against the insertion delay that the tile's timing view
+gives for its clock pin (192 to 300 ps at the slow corner). With the taps
+listed it balances no gated branch, so it puts each clock gate beside the
+free registers and the gate's own tree below it, and gated registers arrive
+70 to 190 ps after the free ones. ``top_clock_balance.tcl`` then works from
+the mean arrival of all the row registers, gated or not, which is also close
+to the mean over every register of the top, from which the sign-off takes
+the port budgets:
+
+* it puts delay buffers ahead of the hub's tap and the early tap until their
+  registers arrive at that mean, within half a buffer;
+* it delays any clock gate whose registers arrive earlier than the mean;
+* it delays each tile's clock pin until the pin's arrival plus the tile's
+  insertion (189 ps, midway between the minimum and maximum clock tree paths
+  of the slow view) meets the mean, so that the tiles' registers are clocked
+  with the top's (they were 100 to 200 ps earlier before this step).
+
+Hanging the late gates higher in the tree was tried. It loaded the upper
+nets of the taps and made the free registers 100 ps later as well.
 
 The link port registers are the first registers behind the hit-link inputs
 and ``trkN_ready`` and the last ones ahead of the hit-link and track-link
@@ -424,6 +444,17 @@ because the top M7 straps (a VDD and VSS pair 1.216 um wide every 10.8 um) lie
 over about one pin in eight. The wrap nets of those pins step aside in the
 channels, and global routing reads them 25 to 45 ps short, while after
 detailed routing and extraction they meet.
+
+The top's ``eco`` stage (``flow/scripts/eco.tcl``, ``make eco-top``) then
+repairs what detailed routing left. It reads the routed database, extracts
+it, writes the parasitics and reads them back (extraction annotates no corner
+of its own session), and repairs setup with 10 ps and hold with 15 ps of
+margin on incremental global routes, because the sign-off's extraction read
+long wires 10 to 15% slower than the flow's. It then takes out the wires of
+every net with a new, moved or resized cell or a changed connection, routes
+them again, and stops the level on any violation, like the route stage. The
+final stage starts from its result. The wrap nets stay as they are, since
+they are marked do-not-touch.
 
 The platform leaves M8 and M9 without resistance, which stops the drop
 analysis of the top's final report. ``top_final_report.tcl`` gives them the
@@ -534,10 +565,13 @@ setup or clock-to-Q included. At the top, a path between two tiles has
 
 With the M7 values of the flow (12.5 ohm and 0.147 fF per um) the wrap's wire
 alone has 7.4 kohm and 87 fF. With a BUFx4f in each strip, each of the four
-long segments takes about 115 ps at the slow corner, which is slower than the
-plan's 280 ps for the whole wire but leaves the wrap 124 ps to spare at
-placement, since the tile's own ports take less than their 254 ps. In shift
-mode the same split leaves several nanoseconds at every link.
+long segments took about 115 ps at the slow corner, which is slower than the
+plan's 280 ps for the whole wire but left the wrap 124 ps to spare at
+placement, since the tile's own ports take less than their 254 ps. The
+sign-off's extraction read those segments at 90 to 160 ps, and the diagonal
+wrap missed setup by 34 ps (runs/010), so the repeaters are now BUFx6f in LVT
+(56 ps against 93 ps at 23 fF and 160 ps input slew). In shift mode the same
+split leaves several nanoseconds at every link.
 
 Checks
 ------

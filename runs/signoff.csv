@@ -1,15 +1,15 @@
 name,figure,value
 tf_tile,bench_cycles,69776
 tf_tile,bench_routed_hits_per_kcycle,499
-tf_tile,cell_area_um2,6648.01
+tf_tile,cell_area_um2,6587.78
 tf_tile,core_area_um2,18539.7
 tf_tile,die_area_um2,19132.6
 tf_tile,excepted_endpoints,0
 tf_tile,exceptions,2
-tf_tile,hold_slack_ns,0.010442
+tf_tile,hold_slack_ns,0.010655
 tf_tile,period_ns,0.941
-tf_tile,power_mw,33.3906
-tf_tile,setup_slack_ns,0.00792
+tf_tile,power_mw,33.1458
+tf_tile,setup_slack_ns,0.007881
 tf_tile,synth_cells,25264
 tf_tile,timed_endpoints,44772
-tf_tile,wire_length_um,350259
+tf_tile,wire_length_um,364471

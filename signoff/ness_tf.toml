@@ -1,6 +1,9 @@
 # Ness-TF top-level sign-off configuration
 include = "signoff/ness_tf.limits.toml"
 design = "designs/ness_tf.json"
+# The top has eight tiles flat in its GDS, and its decks and timing runs take
+# several times the tile's.
+patience = 3
 
 [files]
 synth = "build/ness_tf/results/asap7/ness_tf/base/1_2_yosys.v"

@@ -73,7 +73,9 @@ export TILE_CHAINS      = 8
 # placement, and every other net longer than a tile row is estimated and
 # routed on the upper layers.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_repeaters.tcl
-export WRAP_REPEATER    = BUFx4f_ASAP7_75t_R
+# BUFx4f in RVT took 90 to 160 ps a stage at sign-off's slow corner, and
+# the diagonal wrap from row 3 to row 0 missed setup by 34 ps.
+export WRAP_REPEATER    = BUFx6f_ASAP7_75t_L
 export WRAP_LAYER       = M7
 export PRE_RESIZE_TCL   = $(PROJECT_DIR)/flow/scripts/top_long_nets.tcl
 export LONG_NET_LENGTH  = 140

@@ -17,9 +17,11 @@ proc extract {} {
 }
 extract
 
-# Margins for the extraction's difference from sign-off, in ps
-set setup_margin 5
-set hold_margin 5
+# Margins for the extraction's difference from sign-off, in ps. On the
+# first routed top with this stage, sign-off read setup up to 48 ps and hold
+# up to 13 ps worse than the flow's extraction.
+set setup_margin 10
+set hold_margin 15
 
 proc slacks {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]

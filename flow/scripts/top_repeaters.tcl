@@ -57,9 +57,15 @@ puts "wrap: [expr {[llength $wraps] / 3}] nets skip a tile row"
 # Put a repeater in every strip that a net crosses, at the height of the
 # strip and on the straight line between its pins, and one in the end strip
 # beside a driver on the die's outer rows, so that the tile's port buffer
-# drives no long wire. The repeaters stay fixed through global placement and
+# drives no long wire. A diagonal load on an outer row gets one in the end
+# strip as well, since the last repeater would otherwise drive a wire along
+# a whole tile row (the first routed top broke the slew limit at 20 such
+# loads). The end strips' middles lie up to 14.1 um from the pins that face
+# them. The loads on the north and south edges keep their wire over the
+# tile: a repeater below their pins put two wrap nets on one M7 track. The repeaters stay fixed through global placement and
 # are legalized with the other cells. Each output net is named apart from its
 # repeater, since a Verilog netlist can't hold both under one name.
+set end_reach 16.0
 set index 0
 set repeaters 0
 foreach {net driver load} $wraps {
@@ -67,10 +73,13 @@ foreach {net driver load} $wraps {
   lassign [$load getAvgXY] found load_x load_y
   set low [expr {min($driver_y, $load_y)}]
   set high [expr {max($driver_y, $load_y)}]
+  set diagonal_load [string match xd* [[$load getMTerm] getName]]
   set points {}
   foreach level $levels {
-    if {abs($level - $driver_y) < 10 * $dbu} {
+    if {abs($level - $driver_y) < $end_reach * $dbu} {
       lappend points [list 0.0 $driver_x $level]
+    } elseif {$diagonal_load && abs($level - $load_y) < $end_reach * $dbu} {
+      lappend points [list 1.0 $load_x $level]
     } elseif {$level > $low && $level < $high} {
       set share [expr {double($level - $driver_y) / ($load_y - $driver_y)}]
       lappend points [list [expr {abs($share)}] [expr {$driver_x + $share * ($load_x - $driver_x)}] $level]
