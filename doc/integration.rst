@@ -93,8 +93,8 @@ You provide both clocks and both resets.
        phase relation to ``clk``. It must run while ``hresetn`` is low.
    * - ``rst_n``
      - core reset, active low. You can assert and release it at any time,
-       since it is synchronized inside. ``scan_mode`` bypasses the
-       synchronizer, so in test mode the pin drives the reset directly.
+       since it is synchronized inside, in test mode too. ``scan_mode``
+       lets the pin clear the fabric side's synchronizers directly.
    * - ``hresetn``
      - fabric reset, active low. You can assert it at any time, as AHB
        allows, but you must release it on an ``hclk`` edge within the AHB

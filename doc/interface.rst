@@ -261,6 +261,8 @@ accesses (``hsize`` = 2) to aligned addresses are supported. Any other
 ``hsize``, an unaligned address, or an address that is not listed ends with
 an ERROR response. A write to a read-only register is ignored and
 ends OKAY. ``IDLE`` and ``BUSY`` transfers end OKAY with no wait state.
+A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high, so
+``SEQ`` is taken as ``NONSEQ`` and ``htrans[0]`` is not read.
 Every register lives in the core, so every access takes wait states while it
 crosses to ``clk`` and back.
 

@@ -66,8 +66,8 @@ Resets
 Each clock domain has its own reset. The behaviour at the ports is given in
 "Ness-TF interface, Resets". This section gives the structure behind it.
 
-``rst_n`` (core) enters through ``tf_sync``, which asserts asynchronously,
-releases on the second ``clk`` edge and is bypassed by ``scan_mode``. A
+``rst_n`` (core) enters through ``tf_sync``, which asserts asynchronously
+and releases on the second ``clk`` edge, in test mode too. A
 stretcher behind it holds the internal core reset for at least 32 ``clk``
 cycles after release. Each station and tile enters reset a few cycles after
 the hub, and a credit that a station sends in that time must not reach a hub
@@ -292,6 +292,15 @@ and 60.2% after the clock tree and repair. The die measures 328.32 x 599.94 um
 tile rows and a 16.2 um strip at the south end for the hub. These figures
 come from the runs in records 007 to 009, and they replace the first
 estimates below.
+
+One RTL change has been made since the freeze. In commit cb57c1d the track
+link output stage became two entries written and read in turn, because the
+first timing run of the routed top missed setup by 7.9 ps from ``trk0_ready``,
+which selected the load of 128 data registers (record 008). Its cycle timing
+and credits are unchanged. In the next commit after 82e588d the core reset
+lost its test-mode bypass, because the sign-off's crossing check found
+``rst_n`` reaching 2,635 core registers through the gate that synthesis made
+of the bypass and the synchronizer's output (record 011).
 
 Floorplan
 ---------
@@ -572,8 +581,8 @@ Test
 Every flop is a scan flop except the synchronizer stages of ``tf_sync``, which
 have an asynchronous reset. Clock gates (``tf_clock_gate``) take ``scan_en`` as
 their test enable. The tile has 8 chains. The top has 32 ``clk`` chains and one
-``hclk`` chain. Chain *c* (0 to 31) passes through a spine segment and two
-chains of tile *c*/4, its chains 2(*c* mod 4) and 2(*c* mod 4) + 1. Chain 32
+``hclk`` chain. Chain *c* (0 to 31) passes through two chains of tile *c*/4,
+its chains 2(*c* mod 4) and 2(*c* mod 4) + 1, and then a spine segment. Chain 32
 holds the ``hclk`` flops. The chains are balanced, and none holds more than
 3,000 flops.
 

@@ -21,8 +21,11 @@ module tf_reset_ctrl (
     .q     (synced)
   );
 
-  // Bypass the synchronizer in test mode
-  assign released = scan_mode ? rst_n : synced;
+  // Take the release from the synchronizer in every mode. A test-mode
+  // bypass here was mapped into one complex gate with the synchronizer's
+  // output, and its consensus term let rst_n reach every core register
+  // without a synchronizer.
+  assign released = synced;
 
   // Hold the core in reset for 32 cycles after release
   always_ff @(posedge clk) begin
