@@ -493,9 +493,12 @@ tie cells that hold ``scan_out`` low in the RTL are removed.
 
 At the top, ``top_scan_stitch.tcl`` sorts the spine's scan flops by the clock
 port that reaches them. The ``clk`` flops, in the same order, are cut into 32
-segments. Chain *c* runs from ``scan_in[c]`` through segment *c*, then through
-chains 2(*c* mod 4) and 2(*c* mod 4) + 1 of tile *c*/4, to ``scan_out[c]``.
-The ``hclk`` flops form chain 32.
+segments. Chain *c* runs from ``scan_in[c]`` through chains 2(*c* mod 4) and
+2(*c* mod 4) + 1 of tile *c*/4, as the RTL connects them, then through segment
+*c*, to ``scan_out[c]``. The tiles' chain inputs thus keep the connections of
+the synthesized netlist, which the equivalence check compares. With the
+segment first, it found the 32 rewired tile inputs to differ. The ``hclk``
+flops form chain 32.
 
 Tile port budgets
 -----------------

@@ -35,19 +35,22 @@ foreach inst [scan_flops] {
 set core_flops [scan_order $core_flops 5.4]
 puts "scan: [llength $core_flops] core and [llength $fabric_flops] fabric flops in the spine"
 
-# Core chain c runs through a segment of the spine's flops and then through
-# chains 2*(c%4) and 2*(c%4)+1 of tile c/4.
+# Core chain c runs through chains 2*(c%4) and 2*(c%4)+1 of tile c/4, as
+# the RTL connects them, and then through a segment of the spine's flops.
+# The tiles' chain inputs thus stay as synthesized, and equivalence can
+# compare them.
 set tiles [tile_numbers]
 set count [llength $core_flops]
 for {set chain 0} {$chain < 32} {incr chain} {
   set first [expr {$chain * $count / 32}]
   set last [expr {($chain + 1) * $count / 32 - 1}]
-  set net [scan_chain [scan_port_net "scan_in\[$chain\]"] [lrange $core_flops $first $last]]
+  set net [scan_port_net "scan_in\[$chain\]"]
   set tile [dict get $tiles [expr {$chain / 4}]]
   foreach inner [list [expr {2 * ($chain % 4)}] [expr {2 * ($chain % 4) + 1}]] {
     scan_connect $tile "scan_in\[$inner\]" $net
     set net [scan_pin_net $tile "scan_out\[$inner\]"]
   }
+  set net [scan_chain $net [lrange $core_flops $first $last]]
   scan_free_port "scan_out\[$chain\]"
   [$block findBTerm "scan_out\[$chain\]"] connect $net
   puts "scan: chain $chain has [expr {$last - $first + 1}] spine flops and tile [expr {$chain / 4}]"
