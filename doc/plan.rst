@@ -297,7 +297,7 @@ One RTL change has been made since the freeze. In commit cb57c1d the track
 link output stage became two entries written and read in turn, because the
 first timing run of the routed top missed setup by 7.9 ps from ``trk0_ready``,
 which selected the load of 128 data registers (record 008). Its cycle timing
-and credits are unchanged. In the next commit after 82e588d the core reset
+and credits are unchanged. In commit 125dd6f the core reset
 lost its test-mode bypass, because the sign-off's crossing check found
 ``rst_n`` reaching 2,635 core registers through the gate that synthesis made
 of the bypass and the synchronizer's output (record 011).

@@ -38,11 +38,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer starts on htrans[1], so SEQ is taken as NONSEQ and BUSY as IDLE, as the interface specification states"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.busy", "u_cfg_cdc.done"]
+reason = "levels of the register crossing's four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.done", "u_reset_ctrl.u_sync.q"]
+reason = "the core's reset state clears the fabric side's synchronizers, so that no access starts while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_addr", "u_cfg_cdc.held_write", "u_cfg_cdc.held_wdata"]
+reason = "held from before the request rises until done is seen; the core takes them only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_master.resp_rdata", "u_cfg_master.resp_error"]
+reason = "held by the core from before done rises; the fabric side takes them only with the synchronized done"
 
 # Feed points on the M9 straps that stand for the chip's bumps, as
 # "Ness-TF implementation", Power grid derives them (generated from that rule)
