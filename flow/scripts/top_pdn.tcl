@@ -16,9 +16,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 # Straps 1 um wide or more need 1 um between them on M8 and M9 once they run
-# side by side for 1.8 um.
+# side by side for 1.8 um, and none may be wider than 2 um. With 1.6 um
+# straps every 21.6 um the top dropped 3.8% (VDD) and 3.5% (VSS) against its
+# 2.0%, most of it along the M9 straps between the feed points, so the M9
+# straps are as wide as the rules allow and twice as many.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
