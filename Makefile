@@ -105,8 +105,12 @@ $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
 $(eval $(call stage_key,ness_tf,cts,place,$(TOP_CTS)))
 $(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_layers.tcl route_gate.tcl) tools/pnr.tcl))
 $(eval $(call stage_key,ness_tf,route,grt,))
+# The timing ECO runs ahead of the final stage only with TOP_ECO=1: on the
+# layout of 81c2da5 its detailed routing left 49 violations after 16 minutes.
+TOP_ECO ?= 0
+TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 $(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk flow/scripts/eco.tcl))
-$(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl))
+$(eval $(call stage_key,ness_tf,final,$(TOP_BEFORE_FINAL),flow/scripts/top_final_report.tcl))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key))
 
 $(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done
