@@ -73,6 +73,12 @@ for {set chain 0} {$chain < 32} {incr chain} {
   }
   set net [scan_chain $net [concat [lrange $core_flops $first $last] [list [lindex $ends $chain]]]]
   scan_free_port "scan_out\[$chain\]"
+
+  # Rename the port's old net, which now joins the tiles to the segment. Under
+  # the port's name it would be the port in the Verilog netlist, with two
+  # drivers.
+  set old [$block findNet "scan_out\[$chain\]"]
+  if {$old ne "NULL"} { $old rename "scan_tiles_$chain" }
   [$block findBTerm "scan_out\[$chain\]"] connect $net
   puts "scan: chain $chain has tile [expr {$chain / 4}] and [expr {$last - $first + 2}] spine flops, the last [[lindex $ends $chain] getName]"
 }
