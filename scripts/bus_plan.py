@@ -39,7 +39,7 @@ BUSES = [
          width=[("registers", r"^near_data\[0\]\[", "word"), ("registers", r"^near_valid\[0\]\[", "valid")],
          width_unit="per branch",
          paths=[(f"row {r}", ("registers", r"^g_link\[0\]\.u_dispatch\.send_data\[0\]"),
-                 ("registers", rf"^g_row\[{r}\]\.u_station\.u_merge_left\.g_queue\[0\]\.g_slot\[0\]\.value\[0\]"))
+                 ("registers", rf"^g_row\[{r}\]\.u_station\.u_merge_left\.g_queue\[0\]\.slots\[0\]\[0\]"))
                 for r in range(4)],
          figures=("hit", None)),
     dict(key="queue_credits", title="queue credits",
@@ -66,7 +66,7 @@ BUSES = [
                 ("registers", r"^g_row\[0\]\.u_station\.u_track_left\.up_credit", "up")],
          width_unit="per row",
          paths=[(f"row {r}", ("registers", rf"^g_row\[{r}\]\.u_station\.u_track_left\.down_data\[0\]"),
-                 ("registers", r"^trk_data\[0\]\[0\]"))
+                 ("registers", r"^g_output\[0\]\.entry\[0\]\[0\]"))
                 for r in range(4)],
          figures=("prefix", "track_latency_")),
     dict(key="tile_to_track_chain", title="tile to track chain (``tout_``)",
@@ -81,7 +81,7 @@ BUSES = [
          width=[("registers", r"^g_row\[0\]\.u_station\.bus_out_", "up"),
                 ("registers", r"^g_row\[1\]\.u_station\.(reply_out_|tile_idle_out|spine_idle_out|drop_out)", "down")],
          width_unit="per row",
-         paths=[(f"tile {2 * r}", ("registers", r"^u_cfg_master\.bus_wdata\[0\]"),
+         paths=[(f"tile {2 * r}", ("registers", r"^u_cfg_master\.wdata\[0\]"),
                  ("pins", r"^cfg_wdata\[0\]$", [2 * r]))
                 for r in range(4)],
          figures=("prefix", "config_latency_")),

@@ -3,7 +3,8 @@
 
 Prints the [power] sources of signoff/ness_tf.toml: the chip's bumps, in a
 grid of 43.2 um on the M9 straps of each net that lie 43.2 um apart, with
-the VSS points 21.6 um to the side of and 21.6 um above the VDD points.
+the VSS points on the straps half a bump pitch to the side of and 21.6 um
+above the VDD points.
 """
 import argparse
 import re
