@@ -11,10 +11,11 @@ the test or run that covers it.
 
 Bench runs are runs of the top-level testbench ``tb/ness_tf_tb.sv``, selected
 with ``+test=NAME``. The protocol models are ``model/protocol/hit_switch.m``
-and ``model/protocol/tile_pipeline.m``, run by ``make model``. The hit and
-exchange latencies are measured by ``tb/ness_tf_latency_tb.sv``, run by
-``scripts/run_latency_bench.sh``. Flow runs are recorded in ``runs/``. A run
-marked *planned* is not built yet and covers nothing so far.
+and ``model/protocol/tile_pipeline.m``, run by ``make model``. The hit,
+exchange, credit, track and configuration latencies are measured by
+``tb/ness_tf_latency_tb.sv``, run by ``scripts/run_latency_bench.sh``. Flow
+runs are recorded in ``runs/``. A run marked *planned* is not built yet and
+covers nothing so far.
 
 Review of the plan
 ------------------

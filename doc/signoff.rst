@@ -196,11 +196,31 @@ flat timing. Each column comes from the source below.
        timing runs, routed once both levels have a ``6_final.def`` and placed
        before
 
-The latency bench prints the hit path (``hit_latency_tileK``) and each
-exchange link (``exchange_latency_S_R``, from tile S to tile R). For the other
-buses it must print ``credit_latency_*``, ``track_latency_*`` and
-``config_latency_*``, and until it does, the script reports those cells as
-missing and fails.
+The latency bench prints the figures below. Each is a count of clk edges,
+from the edge at which the first register of the path takes a word to the
+edge at which the last one takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Path
+   * - ``hit_latency_tileK``
+     - hit path from the link input register to the hit buffer of tile K
+   * - ``exchange_latency_S_R``
+     - exchange link from tile S to tile R
+   * - ``credit_latency_rowR``
+     - queue credit from the link 0 credit register of station R to the
+       credit count of the link 0 dispatcher
+   * - ``track_latency_rowR``
+     - track word from the output register of a tile in row R (tiles 0, 3,
+       4 and 7) to its track link, with ready held high
+   * - ``config_latency_rowR``
+     - broadcast register write from the configuration master's bus
+       request to the port register of both tiles of row R
+
+A bus whose figures are absent is reported as missing and fails the script.
 
 A cell reads "not measured" with its reason when the stage that it needs has
 not run: "not routed yet" for the layers, "the latency bench has not run" for

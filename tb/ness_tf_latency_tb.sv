@@ -1,4 +1,4 @@
-// Ness-TF hit and edge-exchange latency bench
+// Ness-TF latency bench
 
 `timescale 1ns / 1ps
 
@@ -11,6 +11,7 @@ module ness_tf_latency_tb;
   localparam int EXCHANGE_LIMIT = 4;
   localparam int PROBE_HITS = 8;
   localparam int EVENTS = 3;
+  localparam int TIMEOUT = 2000;
   localparam real HCLK_PERIOD_NS = 4.0;
   localparam real SKEW_NS = 0.2;
 
@@ -87,6 +88,14 @@ module ness_tf_latency_tb;
   logic [34:0] probe_hit_word [8];
   logic [4:0] probe_tx_valid [8];
   logic [4:0] probe_rx_valid [8];
+  logic [7:0] probe_station_credit;
+  logic [4:0] probe_credits [8];
+  logic [7:0] probe_tout_valid;
+  logic [63:0] probe_tout_data [8];
+  logic [7:0] probe_cfg_port;
+  logic probe_cfg_request;
+
+  assign probe_cfg_request = dut.u_cfg_master.bus_valid;
 
   for (genvar k = 0; k < 8; k++) begin : g_probe
     assign probe_hit_write[k] = dut.g_tile[k].u_tile.u_hit_buffer.hit_write;
@@ -97,6 +106,11 @@ module ness_tf_latency_tb;
     assign probe_rx_valid[k] = {dut.g_tile[k].u_tile.xds_rx_valid, dut.g_tile[k].u_tile.xdn_rx_valid,
                                 dut.g_tile[k].u_tile.xs_rx_valid, dut.g_tile[k].u_tile.xn_rx_valid,
                                 dut.g_tile[k].u_tile.xp_rx_valid};
+    assign probe_station_credit[k] = dut.g_row[k / 2].u_station.link0_credit[k % 2];
+    assign probe_credits[k] = dut.g_link[0].u_dispatch.credits[k];
+    assign probe_tout_valid[k] = dut.g_tile[k].u_tile.tout_valid;
+    assign probe_tout_data[k] = dut.g_tile[k].u_tile.tout_data;
+    assign probe_cfg_port[k] = dut.g_tile[k].u_tile.u_tile_cfg.port_valid;
   end
 
   function automatic void fail(string message);
@@ -195,6 +209,67 @@ module ness_tf_latency_tb;
         end
   end
 
+  // The figures below count clk edges, from the edge at which the first
+  // register takes a word to the edge at which the last one takes it. Both
+  // ends are seen one sample late, which cancels in the difference.
+
+  // credit latency of one link 0 queue, from the station's credit register
+  // to the dispatcher's credit count
+  int credit_queue = -1;
+  longint credit_cycle;
+  int credit_latency;
+  logic [7:0] station_credit_seen = '0;
+  logic [4:0] credits_seen [8];
+
+  always @(posedge clk) begin : credit_monitor
+    if (credit_queue >= 0 && credit_latency < 0) begin
+      if (credit_cycle < 0) begin
+        if (probe_station_credit[credit_queue] === 1'b1 && station_credit_seen[credit_queue] === 1'b0)
+          credit_cycle = cycle;
+      end else if (probe_credits[credit_queue] !== credits_seen[credit_queue]) begin
+        credit_latency = int'(cycle - credit_cycle);
+      end
+    end
+    station_credit_seen = probe_station_credit;
+    credits_seen = probe_credits;
+  end
+
+  // track latency of one tile, from its output register to the track link
+  int track_tile = -1;
+  longint track_cycle;
+  logic [63:0] track_word;
+  int track_latency;
+
+  always @(posedge clk) begin : track_monitor
+    if (track_tile >= 0 && track_latency < 0) begin
+      if (track_cycle < 0) begin
+        if (probe_tout_valid[track_tile] === 1'b1 && probe_tout_data[track_tile][63] === 1'b0) begin
+          track_cycle = cycle;
+          track_word = probe_tout_data[track_tile];
+        end
+      end else if (trk_valid[track_tile % 2] === 1'b1 && trk_data[track_tile % 2] === track_word) begin
+        track_latency = int'(cycle - track_cycle);
+      end
+    end
+  end
+
+  // configuration latency, from the master's bus request to each tile's
+  // port register
+  logic config_armed = 1'b0;
+  longint config_cycle;
+  int config_latency [8];
+
+  always @(posedge clk) begin : config_monitor
+    if (config_armed) begin
+      if (config_cycle < 0 && probe_cfg_request === 1'b1)
+        config_cycle = cycle;
+      if (config_cycle >= 0)
+        for (int tile = 0; tile < 8; tile++)
+          if (config_latency[tile] < 0 && probe_cfg_port[tile] === 1'b1)
+            config_latency[tile] = int'(cycle - config_cycle);
+    end
+  end
+
   // AHB-Lite access, one at a time. Inputs change SKEW_NS after the edge
   // that they follow, because Verilator lets the design see a task's
   // nonblocking assignment at the edge that it is made on.
@@ -253,6 +328,10 @@ module ness_tf_latency_tb;
     int tries;
     int smallest;
     int largest;
+    int seen;
+    int chosen;
+    int credit_figure [4];
+    int track_figure [4];
 
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("[0] latency bench, clk period %0.3f ns", period_ns);
@@ -308,6 +387,67 @@ module ness_tf_latency_tb;
     end
     repeat (400) @(posedge clk);
 
+    // Give tile k the layer 0 hits with u from k * 0x1000 to k * 0x1000 + 0xFFF.
+    // All receptors are far from these hits, so WEIGHT[31] alone scores and a
+    // tile with one hit holds a plateau of 1, which makes exactly one track.
+    for (int tile = 0; tile < 8; tile++) begin
+      ahb_access(1'b1, 16'h0100 + 16'(32 * tile), {16'(tile * 4096 + 4095), 16'(tile * 4096)}, response, value);
+      if (response !== 1'b0)
+        fail($sformatf("window of tile %0d not written", tile));
+    end
+    ahb_access(1'b1, 16'h0200 + 16'(4 * 31), 32'd1, response, value);
+    if (response !== 1'b0)
+      fail("WEIGHT[31] not written");
+
+    // time the THRESHOLD write, a broadcast to every tile
+    for (int tile = 0; tile < 8; tile++)
+      config_latency[tile] = -1;
+    config_cycle = -1;
+    config_armed = 1'b1;
+    ahb_access(1'b1, 16'h0010, 32'd1, response, value);
+    if (response !== 1'b0)
+      fail("THRESHOLD not written");
+    for (int waited = 0; waited < TIMEOUT; waited++) begin
+      seen = 0;
+      for (int tile = 0; tile < 8; tile++)
+        seen += int'(config_latency[tile] >= 0);
+      if (seen == 8)
+        break;
+      @(posedge clk);
+    end
+    config_armed = 1'b0;
+    $display("[%0d] windows, weight and threshold written", cycle);
+
+    // Send one hit and close its event for a tile of each row. Tiles 0, 3, 4
+    // and 7 are used, so that both track links are timed.
+    for (int row = 0; row < 4; row++) begin
+      chosen = 2 * row + row % 2;
+      credit_cycle = -1;
+      credit_latency = -1;
+      credit_queue = chosen;
+      track_cycle = -1;
+      track_latency = -1;
+      track_tile = chosen;
+      send_word(0, {1'b0, 3'd0, 16'(chosen * 4096 + 2048), 16'h8000, 12'h005});
+
+      // wait for the credit before the EOE, which takes one as well
+      for (int waited = 0; waited < TIMEOUT && credit_latency < 0; waited++)
+        @(posedge clk);
+      credit_figure[row] = credit_latency;
+      credit_queue = -1;
+
+      fork
+        send_word(0, {16'h8000, 32'h0000_0200 + 32'(row)});
+        send_word(1, {16'h8000, 32'h0000_0200 + 32'(row)});
+      join
+      for (int waited = 0; waited < TIMEOUT && track_latency < 0; waited++)
+        @(posedge clk);
+      track_figure[row] = track_latency;
+      track_tile = -1;
+      repeat (400) @(posedge clk);
+      $display("[%0d] track event on tile %0d closed", cycle, chosen);
+    end
+
     // hit latency per tile
     for (int tile = 0; tile < 8; tile++) begin
       if (hit_latency[tile].size() != PROBE_HITS) begin
@@ -332,6 +472,28 @@ module ness_tf_latency_tb;
           fail($sformatf("%s of tile %0d to tile %0d: %0d cycles, limit %0d", link_name(link), tile,
                          receiver(tile, link), exchange_latency[tile][link], EXCHANGE_LIMIT));
       end
+
+    // credit, track and configuration latency per row
+    for (int row = 0; row < 4; row++) begin
+      chosen = 2 * row + row % 2;
+      if (credit_figure[row] < 0)
+        fail($sformatf("row %0d: no credit of queue %0d within %0d cycles", row, chosen, TIMEOUT));
+      else
+        $display("FIGURE credit_latency_row%0d %0d", row, credit_figure[row]);
+      if (track_figure[row] < 0)
+        fail($sformatf("row %0d: no track of tile %0d on track link %0d within %0d cycles", row, chosen,
+                       chosen % 2, TIMEOUT));
+      else
+        $display("FIGURE track_latency_row%0d %0d", row, track_figure[row]);
+      if (config_latency[2 * row] < 0 || config_latency[2 * row + 1] < 0)
+        fail($sformatf("row %0d: THRESHOLD write missed tile %0d or %0d within %0d cycles", row, 2 * row,
+                       2 * row + 1, TIMEOUT));
+      else if (config_latency[2 * row] != config_latency[2 * row + 1])
+        fail($sformatf("row %0d: THRESHOLD write took %0d and %0d cycles to the two tiles", row,
+                       config_latency[2 * row], config_latency[2 * row + 1]));
+      else
+        $display("FIGURE config_latency_row%0d %0d", row, config_latency[2 * row]);
+    end
 
     if (errors == 0)
       $display("BENCH PASS");
