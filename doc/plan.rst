@@ -405,7 +405,10 @@ Bus plan
 
 Widths count every wire of a bus, the ones running back included. No bus
 passes through a tile, so no tile carries feedthroughs in any placement. The
-bench and the routed flat timing fill in the last two columns.
+table is written by ``scripts/bus_plan.py`` (``make bus-plan``) from the routed
+layouts of d14a4fb, the latency bench of a3acedc and flat timing of the same
+layouts; its cycle counts are clk cycles from the first register of a path to
+the last.
 
 .. list-table::
    :header-rows: 1
@@ -420,85 +423,85 @@ bench and the routed flat timing fill in the last two columns.
      - Cycles (bench)
      - Worst routed slack
    * - hit broadcast, one per link
-     - 45 (36 word, 8 mask, valid) per branch
-     - M5 (rows 0, 1), M7 (rows 2, 3) in the spine
-     - launch in the hub, broadcast stage, row station (cycles 2 to 4)
-     - about one per 130 um *(estimate)*
-     - none
-     - not yet measured
-     - not yet measured
+     - 40 per branch (36 word, 4 valid)
+     - M1, M2, M3, M4, M5, M6, M7
+     - 3: ``g_link.u_dispatch.send_data``, ``far_data``, ``u_merge_left.g_queue.slots``, on every path
+     - 1277, at most 11 in series
+     - none (no tile pin)
+     - 8 (hit path, every tile)
+     - setup 172 ps (func, slow), hold 21 ps (func, fast)
    * - queue credits
-     - 16 (one per queue)
-     - M5 in the spine
-     - row station, broadcast stage
-     - about one per 130 um *(estimate)*
-     - none
-     - not yet measured
-     - not yet measured
-   * - station to tile (``hin_``, ``hin_grant``)
+     - 16 in all
+     - M1, M2, M3, M4, M5, M6, M7
+     - 3: ``link0_credit``, ``far_credit``, ``g_link.u_dispatch.credits``, on every path
+     - 85, at most 7 in series
+     - none (no tile pin)
+     - 2
+     - setup 303 ps (func, slow), hold 28 ps (func, fast)
+   * - station to tile (``hin_``)
      - 38 per tile
-     - M4 and M6
-     - row station, tile input register
+     - M1, M2, M3, M4, M5, M6, M7
+     - 1: ``u_merge_right.hin_data``, on every path
+     - 765, at most 11 in series
      - none
-     - none
-     - not yet measured
-     - not yet measured
+     - 8 (hit path, every tile)
+     - setup 398 ps (func, slow), hold 17 ps (func, fast)
    * - track chain, one per link
-     - 66 (64 data, valid, credit) per row
-     - M7 in the spine
-     - a merge stage per row, output link register in the hub
-     - about one per 130 um *(estimate)*
-     - none
-     - not yet measured
-     - not yet measured
+     - 66 per row (65 down, 1 up)
+     - M1, M2, M3, M4, M5, M6, M7
+     - 8: ``u_track_left.down_data`` x4, ``u_track_left.g_queue.g_used.slots`` x3, ``g_output.entry`` (row 0 2, row 1 4, row 2 6, row 3 8)
+     - 4019, at most 13 in series
+     - none (no tile pin)
+     - 3 to 9
+     - setup 227 ps (func, slow), hold 11 ps (func, slow)
    * - tile to track chain (``tout_``)
      - 66 per tile
-     - M4 and M6
-     - tile output register, merge stage
+     - M1, M2, M3, M4, M5, M6, M7
+     - 1: ``u_track_right.g_queue.g_used.slots``, on every path
+     - 1391, at most 6 in series
      - none
-     - none
-     - not yet measured
-     - not yet measured
+     - 3 to 9
+     - setup 199 ps (func, slow), hold 19 ps (func, fast)
    * - configuration bus
-     - about 90 (50 out, 40 back)
-     - M5 in the spine, M4 and M6 to the tiles
-     - retimed at each row station
-     - about one per 130 um *(estimate)*
+     - 95 per row (49 up, 46 down)
+     - M1, M2, M3, M4, M5, M6, M7
+     - 5: ``u_cfg_master.wdata``, ``bus_out_wdata`` x4 (tile 0 2, tile 2 3, tile 4 4, tile 6 5)
+     - 1654, at most 11 in series
      - none
-     - not yet measured
-     - not yet measured
+     - 2 to 5
+     - setup 118 ps (func, slow), hold 38 ps (func, fast)
    * - partner exchange, one per tile row
-     - 259 each way (256 data, valid, ovf, ack)
-     - M4 and M6 across the spine
-     - none (40 um)
+     - 259 each way
+     - M1, M2, M3, M4, M5, M6, M7
+     - none in the top, on every path
+     - 1909, at most 3 in series
      - none
-     - none
-     - not yet measured
-     - not yet measured
+     - 2 (every link)
+     - setup 366 ps (func, slow), hold 66 ps (func, fast)
    * - diagonal exchange, two per row boundary
-     - 19 each way (16 data, valid, ovf, ack)
-     - M6 and M7 across the spine
+     - 19 each way
+     - M1, M2, M3, M4, M5, M6, M7
+     - none in the top, on every path
+     - 310, at most 4 in series
      - none
-     - in the spine
-     - none
-     - not yet measured
-     - not yet measured
+     - 2 (every link)
+     - setup 313 ps (func, slow), hold 66 ps (func, fast)
    * - vertical exchange, one per channel and side
-     - 131 each way (128 data, valid, ovf, ack)
-     - M5 across the channel
-     - none (10 um)
+     - 131 each way
+     - M1, M2, M3, M4, M5, M6, M7
+     - none in the top, on every path
+     - 465, at most 1 in series
      - none
-     - none
-     - not yet measured
-     - not yet measured
+     - 2 (every link)
+     - setup 454 ps (func, slow), hold 36 ps (func, fast)
    * - azimuth wrap, one per column
-     - 300 (vertical 2 x 131, diagonal 2 x 19)
-     - M7 over the tile column
+     - 300 per column (262 vertical, 38 diagonal)
+     - M1, M2, M3, M4, M5, M6, M7
+     - none in the top, on every path
+     - 2476, at most 5 in series
      - none
-     - in the channels and end strips, four segments *(estimate)*
-     - none
-     - not yet measured
-     - not yet measured
+     - 2 (every link)
+     - setup 152 ps (func, slow), hold 166 ps (func, fast)
 
 The wrap runs over each tile column on M7 and not as feedthroughs, so that
 the tile carries no idle logic in its end placements and the spine's M7
