@@ -28,3 +28,20 @@ if {[llength $long]} {
   route_on_layers $::env(LONG_NET_LAYERS) [lmap net $long { sta::db_net_to_sta $net }]
 }
 puts "long nets: [llength $long] nets over $::env(LONG_NET_LENGTH) um on $::env(LONG_NET_LAYERS)"
+
+# Keep the port buffers through the later repairs. Repair after the clock
+# tree once took out the input buffer of rst_n, whose loads are only the
+# reset synchronizers, and sign-off wants a buffer at every port.
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr ports
+    }
+  }
+}
+puts "port buffers: $ports kept from repair"
