@@ -266,27 +266,30 @@ Power grid
      - straps over the whole die, which land on the tiles' M6 pins
    * - top
      - M8, M9
-     - 1.6 um, 21.6 um
-     - supply
+     - 2.0 um, 10.8 um
+     - supply, as wide as the rules allow
 
 The tile keeps M7 free of supply. Vias from M6 to M7 are placed at a cut pitch
 of 0.34 by 0.08 um, and from M8 to M9 at 0.114 um, because the defaults of
 ``pdngen`` break the via spacing rules above M6. The VDD and VSS straps of a
 pair on M8 and M9 stand 1.0 um apart, the spacing that the rules require
-between wires over 1 um wide.
+between wires over 1 um wide. The first grid had 1.6 um straps on M8 and M9
+every 21.6 um, and the top dropped 3.8% on VDD and 3.5% on VSS, mostly along
+the M9 straps between the feed points (runs/011).
 
 Static IR drop is checked by the sign-off command at the power of the
 workload. The tile is fed over its M6 supply pins, and its limit is 1.0%. The
 top is fed at points on its M9 straps that stand for the chip's bumps, and its
-limit is 2.0%. The bumps are taken in a grid of 43.2 um (twice the M9 pitch)
-with the two nets interleaved, so that every second VDD strap and every second
-VSS strap carries a point every 43.2 um, the VSS points 21.6 um higher than
-the VDD points:
+limit is 2.0%. The bumps are taken in a grid of 43.2 um (four times the M9
+pitch) with the two nets interleaved, so that every fourth VDD strap and every
+fourth VSS strap carries a point every 43.2 um, the VSS points on the straps
+18.6 um to the side of and 21.6 um higher than the VDD points. ``scripts/power_sources.py``
+writes them from the routed DEF:
 
 ===========  ======================  =========================  ======
 Net          Straps (x, um)          Points (y, um)             Count
 ===========  ======================  =========================  ======
-``VDD``      7.896 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112
+``VDD``      8.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112
 ``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91
 ===========  ======================  =========================  ======
 
@@ -323,8 +326,10 @@ path met with 124 ps to spare at placement.
 After global placement, ``top_long_nets.tcl`` gives every other net longer than
 140 um (about 90, mostly the spine's stage-to-stage wires and the scan wires
 from row 3 to the pins) the range M6 to M7, so that repair buffers them for
-those layers. ``place_repair.tcl`` then repairs setup before detailed
-placement. At the top it may spend 20% of area for 1% of the period, since the
+those layers. It also marks the port buffers that placement inserted
+(367) do-not-touch, because repair after the clock tree once took out the
+input buffer of ``rst_n``, and the sign-off wants a buffer at every port.
+``place_repair.tcl`` then repairs setup before detailed placement. At the top it may spend 20% of area for 1% of the period, since the
 spine's cells are a small share of the die.
 
 Clock trees
@@ -445,8 +450,11 @@ over about one pin in eight. The wrap nets of those pins step aside in the
 channels, and global routing reads them 25 to 45 ps short, while after
 detailed routing and extraction they meet.
 
-The top's ``eco`` stage (``flow/scripts/eco.tcl``, ``make eco-top``) then
-repairs what detailed routing left. It reads the routed database, extracts
+The top's ``eco`` stage (``flow/scripts/eco.tcl``, ``make eco-top``) can then
+repair what detailed routing left. It runs ahead of the final stage only with
+``TOP_ECO=1``: on the layout of 82e588d it closed setup and hold, but on the
+next one its detailed routing left 49 violations after 16 minutes, at the
+diagonal wrap ends and the hub's ports in the south strip (runs/011). It reads the routed database, extracts
 it, writes the parasitics and reads them back (extraction annotates no corner
 of its own session), and repairs setup with 10 ps and hold with 15 ps of
 margin on incremental global routes, because the sign-off's extraction read

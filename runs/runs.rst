@@ -221,3 +221,103 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - 9aa89cd
+   * - 010
+     - tile
+     - sign-off PASS
+     - +7.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,133
+     - 1cffa88
+   * - 010
+     - top
+     - final, all outer loads, mean of all rows
+     - -18.8
+     - -503.9
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - cb57c1d +
+   * - 010
+     - top
+     - detailed route stopped (copy, free rows)
+     - -32.1 (GRT)
+     - n/a
+     - n/a
+     - 0
+     - 546
+     - n/a
+     - cb57c1d +
+   * - 010
+     - top
+     - final, diagonal loads only, free rows
+     - -2.2
+     - -8.1
+     - +3.6
+     - 0
+     - 0
+     - 161,004
+     - cb57c1d +
+   * - 010
+     - top
+     - sign-off, timing group
+     - -34.3
+     - -152
+     - -9.2
+     - 0
+     - 0
+     - 161,004
+     - cb57c1d +
+   * - 010
+     - top
+     - ECO, BUFx6f wrap, free rows
+     - -1.0
+     - n/a
+     - +13.6
+     - 0
+     - 0
+     - n/a
+     - cb57c1d +
+   * - 010
+     - top
+     - ECO, BUFx6f wrap, mean of all rows
+     - +5.2
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 160,937
+     - 82e588d
+   * - 010
+     - both, flat
+     - flat timing
+     - -9.0
+     - -13.8
+     - +0.4
+     - n/a
+     - n/a
+     - n/a
+     - 82e588d
+   * - 011
+     - top
+     - whole sign-off, FAIL (8 checks)
+     - -1.1
+     - -1.1
+     - +7.4
+     - 0
+     - 0
+     - 196,972 (die)
+     - 82e588d
+   * - 011
+     - top
+     - route, M8 and M9 straps doubled (copy)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 31, stopped
+     - n/a
+     - 81c2da5 +
