@@ -86,8 +86,14 @@ takes the routed database as it stands.
 Second whole run
 ----------------
 
+The tile was run again first, since its bench is the top's bench and the
+top's RTL had changed::
+
+    figures: ... power_mw=33.146 period_ns=0.941 setup_slack_ns=0.007881 hold_slack_ns=0.010655 timed_endpoints=44772
+    SIGNOFF PASS tf_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 The second whole run was made on the routed top of d14a4fb, with
-``--record``, once the tile had passed again on the same RTL::
+``--record``::
 
     PASS  lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
           power, placement, parasitics, corners, grid, lvs, macros, exceptions, clocks,
