@@ -97,16 +97,24 @@ The second whole run was made on the routed top of d14a4fb, with
 
     PASS  lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
           power, placement, parasitics, corners, grid, lvs, macros, exceptions, clocks,
-          constrained, sdc, drc
+          constrained, sdc, routing, drc, levels
+    OPEN  goals        bench_routed_hits_per_kcycle: 499 (at least 990)
     FAIL  structure    fail drivers: 32 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
     FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
     FAIL  slack        fail pending/*: nothing fails under the pending row ness_tf:slack: remove the row
     FAIL  ir           fail drop/VDD: 3.4761 % (at most 2), 24.3 mV at g_tile[5].u_tile (257.688, 376.281)
                        fail drop/VSS: 3.2279 % (at most 2), 22.6 mV at g_tile[1].u_tile (257.688, 86.373)
 
-Setup and hold now meet at every corner in both modes, although the flow's
-own extraction read -6.1 ps and -15.9 ps, so the slack row is removed. The
-crossings, equivalence and clock checks pass with the fixes above.
+Setup and hold now meet at every corner in both modes (+53.9 ps and
++9.4 ps), although the flow's own extraction read -6.1 ps and -15.9 ps, so
+the slack row is removed. The run's last lines::
+
+    figures: ... power_mw=271.45 period_ns=0.941 setup_slack_ns=0.053936 hold_slack_ns=0.009371 timed_endpoints=51371
+    SIGNOFF FAIL ness_tf (not signed off): 24 passed; failed: structure, ir, slack, electrical; open: goals
+
+The slack check failed only on its pending row, which had been written from
+the flow's figures. The crossings, equivalence and clock checks pass with the
+fixes above.
 
 The scan stitching left each scan_out port's synthesized net, named after the
 port, joining the tiles to the spine segment, and the Verilog netlist then

@@ -321,3 +321,33 @@ design area that the flow reports (with the macros).
      - 31, stopped
      - n/a
      - 81c2da5 +
+   * - 011
+     - tile
+     - sign-off PASS (RTL of 81c2da5)
+     - +7.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,133
+     - 1cffa88
+   * - 011
+     - top
+     - whole sign-off, FAIL (structure, electrical, ir)
+     - +53.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 196,972 (die)
+     - d14a4fb
+   * - 011
+     - both, flat
+     - flat timing
+     - +19.9
+     - 0
+     - -15.9
+     - n/a
+     - n/a
+     - n/a
+     - d14a4fb

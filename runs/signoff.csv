@@ -1,19 +1,19 @@
 name,figure,value
 ness_tf,bench_cycles,69776
 ness_tf,bench_routed_hits_per_kcycle,499
-ness_tf,cell_area_um2,7689.23
+ness_tf,cell_area_um2,7735.81
 ness_tf,core_area_um2,194714
 ness_tf,die_area_um2,196972
-ness_tf,excepted_endpoints,10940
+ness_tf,excepted_endpoints,410
 ness_tf,exceptions,14
-ness_tf,hold_slack_ns,0.007371
+ness_tf,hold_slack_ns,0.009371
 ness_tf,max_delays_ns,0.941
 ness_tf,period_ns,0.941
-ness_tf,power_mw,271.481
-ness_tf,setup_slack_ns,-0.001096
-ness_tf,synth_cells,28127
-ness_tf,timed_endpoints,51372
-ness_tf,wire_length_um,909392
+ness_tf,power_mw,271.45
+ness_tf,setup_slack_ns,0.053936
+ness_tf,synth_cells,28294
+ness_tf,timed_endpoints,51371
+ness_tf,wire_length_um,914273
 tf_tile,bench_cycles,69776
 tf_tile,bench_routed_hits_per_kcycle,499
 tf_tile,cell_area_um2,6587.78
