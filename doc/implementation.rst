@@ -275,7 +275,7 @@ of 0.34 by 0.08 um, and from M8 to M9 at 0.114 um, because the defaults of
 pair on M8 and M9 stand 1.0 um apart, the spacing that the rules require
 between wires over 1 um wide. The first grid had 1.6 um straps on M8 and M9
 every 21.6 um, and the top dropped 3.8% on VDD and 3.5% on VSS, mostly along
-the M9 straps between the feed points (runs/011).
+the M9 straps between the feed points (run record 011).
 
 Static IR drop is checked by the sign-off command at the power of the
 workload. The tile is fed over its M6 supply pins, and its limit is 1.0%. The
@@ -315,7 +315,7 @@ builds the wrap before global placement:
   in the end strip as well, so that the last repeater drives no wire along a
   whole tile row. A load on a tile's north or south edge keeps its wire over
   the tile: a repeater below its pin put two wrap nets on one M7 track
-  (runs/010);
+  (run record 010);
 - the repeaters are fixed through global placement, released for
   legalization, and kept from repair (``dont_touch`` on the cells and nets);
 - the wrap is estimated and routed on M7 over the tile column.
@@ -454,7 +454,7 @@ The top's ``eco`` stage (``flow/scripts/eco.tcl``, ``make eco-top``) can then
 repair what detailed routing left. It runs ahead of the final stage only with
 ``TOP_ECO=1``: on the layout of 82e588d it closed setup and hold, but on the
 next one its detailed routing left 49 violations after 16 minutes, at the
-diagonal wrap ends and the hub's ports in the south strip (runs/011). It reads the routed database, extracts
+diagonal wrap ends and the hub's ports in the south strip (run record 011). It reads the routed database, extracts
 it, writes the parasitics and reads them back (extraction annotates no corner
 of its own session), and repairs setup with 10 ps and hold with 15 ps of
 margin on incremental global routes, because the sign-off's extraction read
@@ -580,7 +580,7 @@ long segments took about 115 ps at the slow corner, which is slower than the
 plan's 280 ps for the whole wire but left the wrap 124 ps to spare at
 placement, since the tile's own ports take less than their 254 ps. The
 sign-off's extraction read those segments at 90 to 160 ps, and the diagonal
-wrap missed setup by 34 ps (runs/010), so the repeaters are now BUFx6f in LVT
+wrap missed setup by 34 ps (run record 010), so the repeaters are now BUFx6f in LVT
 (56 ps against 93 ps at 23 fF and 160 ps input slew). In shift mode the same
 split leaves several nanoseconds at every link.
 
