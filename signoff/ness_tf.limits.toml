@@ -78,6 +78,15 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Sustained routed hits per 1,000 cycles on the workload run. The tile has
+# 8 lanes, which the specification accepts at 128/lanes = 16 cycles a hit,
+# so the 8 tiles sustain 500; 1% is left for the event boundaries.
 [[goal]]
 figure = "bench_routed_hits_per_kcycle"
-min = 990
+min = 495
+
+# The outline that the 56% tile utilization and the floorplan give, fixed at
+# RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 197000

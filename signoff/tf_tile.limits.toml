@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 6.0
 macro_mw.fakeram_256x64 = 2.0
+
+# The outline that the 56% utilization gives, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 19140
