@@ -2,143 +2,365 @@ Ness-TF integration notes
 =========================
 
 Ness-TF is delivered as one hard block, ``ness_tf``, in ASAP7. It holds eight
-placements of the hardened tile ``tf_tile`` around a vertical spine, and its
-outline is planned at about 296 um wide by 534 um tall (see "Ness-TF plan,
-Floorplan"). You integrate it as a macro with the views below. Its function,
-ports and registers are specified in "Ness-TF interface".
+placements of the hardened tile ``tf_tile`` around a vertical spine, and the
+routed block measures 328.32 x 599.94 um (the layout of commit d14a4fb, run
+record 011). You place it as a macro. Its function, ports and registers are
+specified in "Ness-TF interface", and the views that you receive (layout,
+abstract, timing views, netlists, parasitics and constraints) are described
+in "Ness-TF hand-off views".
 
-Views
------
-
-All views are built by ``make`` from a clean checkout, and none of them
-exists yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 55 25
-
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - the top level with the tile merged in, ready for a chip merge
-     - not yet delivered
-   * - LEF
-     - outline, pins, routing blockages on M1 to M9, supply pins
-     - not yet delivered
-   * - Liberty
-     - one file for each corner, slow (SS, 0.63 V, 100 C) and fast, written
-       from an SDC without driving cells
-     - not yet delivered
-   * - netlist
-     - Verilog of the top level and of ``tf_tile``
-     - not yet delivered
-   * - SPEF
-     - parasitics of the top level and of ``tf_tile``, for each corner
-     - not yet delivered
-   * - SDC
-     - one set for each mode, ``func`` and ``shift``
-     - not yet delivered
+The block is not signed off yet. Every figure below names the run or commit
+that gave it, and the items still open are listed at the end.
 
 Pins
 ----
 
-Every signal pin is on the south edge, in the middle, where the spine meets
-the edge. The block uses M1 to M7 for signals and M8 and M9 for its power
-grid over its whole area, so no chip signal can be routed across it.
+Every signal pin is on the south edge, within the spine, which spans x =
+139.968 to 188.352 um. The pins are 24 nm wide on M5 or 32 nm wide on M7, at
+y = 0. The groups run from west to east in the order below. The table was
+read from the routed DEF of d14a4fb with ``scripts/pin_map.py``.
 
-The port budgets are counted from the mean clock arrival at the block's port
-registers. They assume that a BUFx4_ASAP7_75t_R drives each input and that
-each output drives 5 fF.
+=================================================  =====  =====  ===================  ==========
+Ports                                              Pins   Edge   x (um)               Layers
+=================================================  =====  =====  ===================  ==========
+``hit0_*``                                         50     south  143.376 to 146.064   M5 28, M7 22
+``trk0_*``                                         66     south  146.124 to 149.676   M5 38, M7 28
+``scan_en``, ``scan_in[32:0]``                     34     south  154.256 to 158.352   M5 19, M7 15
+``clk``, ``rst_n``                                 2      south  158.604 to 158.608   M5 1, M7 1
+``hclk``, ``hresetn`` and the AHB-Lite slave       92     south  158.700 to 169.872   M5 52, M7 40
+``scan_mode``, ``scan_out[32:0]``                  34     south  169.932 to 174.096   M5 20, M7 14
+``trk1_*``                                         66     south  178.576 to 182.160   M5 37, M7 29
+``hit1_*``                                         50     south  182.220 to 184.908   M5 29, M7 21
+=================================================  =====  =====  ===================  ==========
 
-==============================================  ==========  ===============
+The supply pins are the M9 straps, ``VDD`` and ``VSS``, 30 of each, 2.0 um
+wide every 10.8 um and running the full height of the block (see `Power`_).
+
+Clocks and modes
+----------------
+
+You provide both clocks. They have no phase relation.
+
+========  ===================  ============  ================================================
+Clock     Functional period    Shift period  Domain
+========  ===================  ============  ================================================
+``clk``   941 ps (1.0625 GHz)  10 ns         hub, spine stations, every tile
+``hclk``  4.0 ns (250 MHz)     10 ns         AHB-Lite slave and the fabric half of the
+                                             register crossing
+========  ===================  ============  ================================================
+
+The block is timed with a setup uncertainty of 28 ps on ``clk`` and 120 ps on
+``hclk``, and a hold uncertainty of 8 ps on both. Only two modes are timed:
+
+========  ============  ==============
+Mode      ``scan_en``   ``scan_mode``
+========  ============  ==============
+func      0             0
+shift     1             1
+========  ============  ==============
+
+Port budgets and clock insertion
+--------------------------------
+
+The block's constraints give each port a share of the period, counted from
+the mean clock arrival at the block's own registers. They assume that a
+BUFx4_ASAP7_75t_R drives each input and that each output drives 5 fF.
+
+==============================================  ==========  ==================
 Ports                                           Clock       Budget, each way
-==============================================  ==========  ===============
+==============================================  ==========  ==================
 ``hit0_*``, ``hit1_*`` (ready included)         ``clk``     375 ps
 ``trk0_*``, ``trk1_*`` (ready included)         ``clk``     425 ps
 AHB-Lite slave, ``hresetn`` included            ``hclk``    1.8 ns
 every other port, functional mode                           375 ps
 every port, shift mode                                      3.0 ns
-==============================================  ==========  ===============
+==============================================  ==========  ==================
 
-The budgets count from the mean arrival of ``clk`` at the port registers,
-as the sign-off times them, and do not include the block's clock insertion.
-The top's clock tree is balanced to the tiles, so every register of the block,
-the link port registers included, is reached about 670 ps after the ``clk``
-pin at the slow corner (estimate from the placed top with its clock tree,
-runs/004). Your clock tree must therefore deliver ``clk`` to the block's pin
-that much earlier than to the registers that talk to the links, or the
-Liberty view of the whole block, which carries the insertion in its arcs,
-must be timed as it is. An early branch for the link port registers alone
-was tried and is still open (see "Ness-TF design review, Later review of the
-plan", case 6).
+A budget means that an input must be stable that long after the clock edge
+reaches the block's registers, and that an output is valid that long before
+the next one. The block's clock tree takes time to get there from the pin.
+The sign-off's timing of the layout of d14a4fb gives this mean insertion
+delay:
 
-Clocks and resets
------------------
+========  ==============  ===============
+Corner    ``clk``         ``hclk``
+========  ==============  ===============
+slow      644.0 ps        86.0 ps
+typical   504.9 ps        61.8 ps
+fast      424.7 ps        48.5 ps
+========  ==============  ===============
 
-You provide both clocks and both resets.
+Your clock tree must balance this. Deliver ``clk`` to the block's pin that
+much earlier than to the registers that drive or take the hit and track
+links, or time the links with the block's timing view, which carries the
+insertion in its arcs. The same holds for ``hclk`` and the AHB-Lite
+registers. As "Ness-TF implementation, Clock trees" gives it, a track output
+leaves about 670 ps after the edge at the ``clk`` pin at the slow corner,
+against the 488 ps (941 - 28 - 425) that the budget leaves, so the links
+cannot be timed from the pin alone.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+Resets
+------
 
-   * - Pin
-     - What you must provide
-   * - ``clk``
-     - 941 ps (1.0625 GHz) in functional mode, 10 ns in shift mode. It must
-       run while ``rst_n`` is low and for 32 cycles after it rises, because
-       the core reset is synchronized and stretched on ``clk``.
-   * - ``hclk``
-     - 4.0 ns (250 MHz) in functional mode, 10 ns in shift mode, with no
-       phase relation to ``clk``. It must run while ``hresetn`` is low.
-   * - ``rst_n``
-     - core reset, active low. You can assert and release it at any time,
-       since it is synchronized inside, in test mode too. ``scan_mode``
-       lets the pin clear the fabric side's synchronizers directly.
-   * - ``hresetn``
-     - fabric reset, active low. You can assert it at any time, as AHB
-       allows, but you must release it on an ``hclk`` edge within the AHB
-       budget, because it is a timed input with no synchronizer.
+Each clock domain has its own active-low reset. Both clocks must run while
+their resets are asserted.
 
-After a core reset the hit links stay stopped until software sets ``RUN``
-(see "Ness-TF interface, Run control"). A fabric reset alone leaves the core
-running with its settings (see "Ness-TF interface, Resets").
+``rst_n`` (core)
+    You can assert and release it at any time. It clears the hub, the
+    stations, the settings, the counters and every tile, and keeps the
+    receptor memory contents. From the first ``clk`` edge after it falls,
+    both ``hitN_ready`` are low and both ``trkN_valid`` are low. The core
+    stays in reset for at least 32 and at most 40 ``clk`` cycles after
+    ``rst_n`` rises, so ``clk`` must keep running that long. Meanwhile every
+    register access ends with ERROR, and an access that was waiting in the
+    register crossing when the reset started ends with ERROR and is not
+    done. After the release the hit links stay stopped until software sets
+    ``RUN``.
+
+``hresetn`` (fabric)
+    It is a synchronous input of the ``hclk`` domain, with no synchronizer,
+    and must meet the 1.8 ns budget both when it falls and when it rises. It clears the AHB-Lite
+    slave and the fabric half of the register crossing, and from the first
+    ``hclk`` edge with ``hresetn`` low the slave shows ``hreadyout`` high and
+    ``hresp`` OKAY. The core keeps running and keeps its settings. An access
+    that the reset cuts off is either done completely in the core or not at
+    all. After the release the slave takes a new transfer at once and holds
+    it in wait states until the crossing is idle.
+
+In sequence, for example at power-up, assert both, run both clocks, and
+release them in either order. The fabric side sees the core reset through a
+two-stage synchronizer, so it serves register accesses from 3 ``hclk`` cycles
+after the core reset ends. Until then an access ends with ERROR. The
+specification's outcomes are in "Ness-TF interface, Resets".
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are
-its M9 straps. The IR-drop analysis feeds them at points spaced at the pitch
-of the chip's grid (the value used is given in "Ness-TF implementation"), so
-connect the chip's grid to the M9 straps at least that densely. The block's
-static IR drop is limited to 3% of the supply in all, 2.0% in the top level from the M9
-feed points and 1.0% in the tile. The drop of the chip's own grid up to the
-feed points comes on top and is yours to budget.
+The block has one supply, ``VDD``, and one ground, ``VSS``. The top grid uses
+M7 straps (0.544 um every 10.8 um), which land on the tiles' M6 supply pins,
+M8 straps (1.6 um every 21.6 um) and M9 straps (2.0 um every 10.8 um), which
+are the supply pins.
 
-The SRAMs count 128 mW in all (6 mW for each of the 16 receptor SRAMs and
-2 mW for each of the 16 hit buffers). The power of the standard cells will be
-given from the activity of the sustained workload and is not yet measured.
+The static IR drop is limited to 3% of the supply per rail, split between
+the two levels because the tile's grid hangs from the top's M7 straps:
 
-Test
+=========================================  =====  ===============================  ======================
+Level                                      Limit  Measured                         Run
+=========================================  =====  ===============================  ======================
+tile, from its M6 supply pins              1.0%   0.45% VDD, 0.37% VSS             sign-off of 1cffa88
+top, from the M9 feed points to the tiles  2.0%   3.48% VDD, 3.23% VSS (fails)     sign-off of d14a4fb
+and the spine cells
+=========================================  =====  ===============================  ======================
+
+The drop of your own grid up to the feed points comes on top and is yours to
+budget.
+
+Power at the workload (the sustained workload of the testbench, 65.7 us, in
+the sign-off of d14a4fb) is 271.5 mW. Of it, 265.2 mW are the eight tiles at
+the 33.1 mW that each tile's own sign-off gives (1cffa88), and 6.3 mW are the
+spine's cells, 2.8 mW of that in its clock tree. Each tile's figure holds
+16 mW for its SRAMs, taken as 6 mW for each receptor SRAM and 2 mW for each
+hit buffer, so the SRAM part is an *(estimate)*.
+
+Supply bumps
+------------
+
+*This section holds the current plan from "Ness-TF implementation, Power
+grid". Its figures will be replaced.*
+
+The top's drop is checked with feed points on its M9 straps that stand for
+the chip's bumps. The points are taken in a grid of 43.2 um (four times the
+M9 pitch) with the two nets interleaved: every fourth VDD strap and every
+fourth VSS strap carries a point every 43.2 um, the VSS points on straps
+18.6 um to the side of and 21.6 um higher than the VDD points.
+
+===========  ======================  =========================  ======
+Net          Straps (x, um)          Points (y, um)             Count
+===========  ======================  =========================  ======
+``VDD``      8.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112
+``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91
+===========  ======================  =========================  ======
+
+Connect your grid to the M9 straps at least this densely.
+
+Tile placements
+---------------
+
+The tile is one master, placed eight times, with column 0 of every tile
+facing the spine. Tile *k* has ``tile_id`` = *k* = {row, side}. The places
+are those of the routed DEF of d14a4fb, with the tile's outline 138.672 x
+137.97 um.
+
+======  =====  =====  ===========  =================  ==========  ========
+Tile    Row    Side   Orientation  Origin (x, y, um)  Azimuth     IP bins
+======  =====  =====  ===========  =================  ==========  ========
+0       0      left   MY           1.320, 17.280      0 to 15     0 to 7
+1       0      right  R0           188.352, 17.280    0 to 15     8 to 15
+2       1      left   MY           1.320, 163.392     16 to 31    0 to 7
+3       1      right  R0           188.352, 163.392   16 to 31    8 to 15
+4       2      left   MY           1.320, 309.504     32 to 47    0 to 7
+5       2      right  R0           188.352, 309.504   32 to 47    8 to 15
+6       3      left   MY           1.320, 455.616     48 to 63    0 to 7
+7       3      right  R0           188.352, 455.616   48 to 63    8 to 15
+======  =====  =====  ===========  =================  ==========  ========
+
+The GDS holds the tile's layout as one cell, referenced eight times.
+
+Routing layers
+--------------
+
+The block uses every layer from M1 to M9 over its whole area, so none of
+your signals can cross it. The figures are the signal wire lengths of the
+layout of d14a4fb, as its sign-off measured them.
+
+======  ============================================================  ===============
+Layer   Use                                                           Signal wire
+======  ============================================================  ===============
+M1      supply rails of the spine's cells, pins inside the cells      none
+M2-M6   signals of the spine and channels; closed inside the tiles    500,294 um
+M7      signals over the whole die (the wrap crosses the tiles),      413,979 um
+        supply straps
+M8, M9  supply only                                                   none
+======  ============================================================  ===============
+
+No layer under the chip's bump layer is left free over the block.
+
+Scan
 ----
 
-========  ===================  ===================
-Mode      ``scan_en``          ``scan_mode``
-========  ===================  ===================
-func      0                    0
-shift     1                    1
-========  ===================  ===================
+The block has 33 scan chains. Every flop is on a chain except the stages of
+the synchronizers (10 flops with an asynchronous reset).
 
-Only these two modes are timed. The block has 33 scan chains. Chains 0 to 31
-(``scan_in[31:0]``, ``scan_out[31:0]``) are clocked by ``clk``, and chain 32 by
-``hclk``. No chain holds more than 3,000 flops, and the chains are balanced.
-Every flop is on a chain except the stages of the synchronizers. Shift both
-clocks at 10 ns.
+==========================  ==========  ====================================================
+Ports                       Clock       Chain
+==========================  ==========  ====================================================
+``scan_in[c]``,             ``clk``     chain *c* (0 to 31): chains 2(*c* mod 4) and
+``scan_out[c]``, c < 32                 2(*c* mod 4) + 1 of tile *c*/4, then a spine segment
+``scan_in[32]``,            ``hclk``    chain 32, the fabric side's flops
+``scan_out[32]``
+==========================  ==========  ====================================================
 
-Not yet delivered
+The ``clk`` chains hold 2,943 to 2,945 flops and chain 32 holds 102 (scan
+shift simulation of every chain on d14a4fb). Every flop is an SDFH, which has
+only an inverted output, so each chain inverts at every flop. Shift both
+clocks at 10 ns (100 MHz) with ``scan_en`` and ``scan_mode`` high.
+
+``scan_en`` selects the scan inputs of every flop and opens every clock gate.
+``scan_mode`` resets the fabric side's synchronizers from the ``rst_n`` pin
+instead of from the core's reset state, so that you control them during a
+test. The core reset goes through its synchronizer in both modes. Hold
+``scan_mode`` low in functional mode.
+
+Tile port budgets
 -----------------
 
-The top level, the clock trees, routing, sign-off and every view listed above
-are not built yet. The cell counts and sizes in these notes are planning
-figures, and the port timing of the track links depends on the clock tree
-pass.
+Every tile port is a register inside the tile, and the tile's constraints
+give the top 659 ps of each port path (70% of the period) and keep 254 ps.
+A path from one tile to another thus has 941 - 28 - 2 x 254 = 405 ps between
+the two tile pins. The table gives the worst routed slack through each group
+of tile pins at the top, on the layout of d14a4fb with the sign-off's
+parasitics, functional mode, setup at the slow corner and hold at the fast
+one. Each tile is timed by its timing view, so the tile's share of every path
+is an *(estimate)*. The figures come from ``scripts/port_budgets.tcl``, and at
+every endpoint checked they agree within 0.3 ps with the slack that the
+sign-off's timing of d14a4fb gives there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 29 23 23
+
+   * - Group
+     - Budget
+     - Registers at both ends
+     - Setup, slow (ps)
+     - Hold, fast (ps)
+   * - ``hin_``
+     - 659 ps at the top
+     - station merger output (``u_merge_*.hin_valid``, ``hin_data``) to the
+       tile's input register (``u_hit_in``); the tile's ``u_hit_in.hin_grant``
+       back to the station's ``grant``
+     - +398.7, row 3 merger to tile 7
+     - +13.5, row 1 merger to tile 2
+   * - ``tout_``
+     - 659 ps at the top
+     - the tile's output queue (``u_track_out``) to the station's track merge
+       queue (``u_track_*.g_queue[0]``); ``u_track_*.tile_credit`` back to
+       the tile
+     - +199.7, tile 7 ``tout_valid`` to the row 3 queue count
+     - +17.3, row 1 ``tile_credit`` to tile 3
+   * - ``cfg_``
+     - 659 ps at the top
+     - the station's ``bus_out_*`` to the tile's ``u_tile_cfg`` port
+       registers; the tile's ``cfg_ack``, ``cfg_rdata`` and ``cfg_idle`` back
+       to the station's ``reply_out_*`` and idle registers
+     - +122.9, tile 7 ``cfg_ack`` to row 3 ``reply_out_rdata``
+     - +37.7, row 2 ``bus_out_valid`` to tile 4
+   * - ``xp_``
+     - 405 ps pin to pin
+     - the sender's transmit registers (``u_edge_xchg``) to the partner's
+       receive registers; the receiver's ``rx_ack`` back
+     - +364.4, tile 2 to tile 3
+     - +65.8, tile 3 to tile 2
+   * - ``xn_``, ``xs_``
+     - 405 ps pin to pin
+     - as ``xp_``, to the tile above or below, and across the wrap from row 3
+       to row 0
+     - +155.1, tile 7 to tile 1 (wrap)
+     - +36.5, tile 3 to tile 5
+   * - ``xdn_``, ``xds_``
+     - 405 ps pin to pin
+     - as ``xp_``, to the tile across the spine one row up or down, and
+       across the diagonal wrap
+     - +107.7, tile 1 to tile 6 (wrap)
+     - +66.5, tile 3 to tile 4
+   * - scan
+     - 659 ps at the top
+     - the last flop of a tile chain to the first flop of the next tile chain
+       or of the spine segment (SI); ``scan_en`` and ``scan_mode`` are held
+       low and carry no timed path
+     - +246.2, tile 5 to a row 1 station flop
+     - +39.8, tile 1 to a register file flop
+   * - reset
+     - 659 ps at the top
+     - the station's ``rst_n`` retiming register to the tile's reset
+       register; ``tile_id`` is tied
+     - +386.1, row 2 to tile 5
+     - +77.2, row 3 to tile 6
+   * - clock
+     - balanced, see below
+     - ``clk`` reaches the tile pins at 443.9 to 526.8 ps (slow) and 303.3 to
+       359.2 ps (fast), earliest to latest over the eight tiles
+     - n/a
+     - n/a
+
+The tile's own tree reaches its registers about 189 ps after its pin at the
+slow corner, as its timing view gives it, so the tiles' registers are
+clocked close to the top's mean arrival of 644.0 ps. The scan chains also run
+from the top's ports into the tiles (``scan_in`` to the first tile chain).
+Those paths count against the top's 375 ps port budget and are not in the
+table; the worst is ``scan_in[27]`` to tile 6 at +75.8 ps (setup, slow) and
+``scan_in[1]`` to tile 0 at +22.0 ps (hold, fast).
+
+Open items
+----------
+
+These items of the last layout (d14a4fb) affect you. Each stands in the
+sign-off's pending list with its figure.
+
+* The top's static IR drop is 3.48% (VDD) and 3.23% (VSS) against its 2.0%,
+  worst at the tiles' centres. The grid, and with it the supply bumps, will
+  change.
+* In the netlist of d14a4fb the 32 ``scan_out`` ports of the ``clk`` chains
+  have two drivers. The fix is committed (6d0df53) but not yet through a
+  whole sign-off run.
+* ``rst_n`` has no input buffer on that layout, since repair took it out. The
+  port buffers are kept from repair since 3d7a0e4, not yet through sign-off.
+* Flat timing of both levels misses hold by 15.9 ps at the slow corner in
+  both modes, on the scan input of a link register inside the hub.
+* The link port registers are on the balanced tree, not on an early branch,
+  so you must balance the full insertion of `Port budgets and clock
+  insertion`_.
+* The GDS holds the standard cells' shapes twice, coincident.
+* The workload run measures 499 routed hits per 1,000 cycles (d14a4fb), and
+  the goal is now at least 495. No sign-off run has been made against the
+  new goal yet.

@@ -32,16 +32,18 @@ Levels, clocks and modes
    * - top
      - ``ness_tf``
      - hub, spine stations, track chains, 8 tiles
-     - 16,000 of its own
+     - 28,294 of its own
      - none of its own
    * - tile
      - ``tf_tile``
      - hit buffers, receptor memory, lanes, peak finder, classifier, edge
        exchange
-     - 24,000 each
+     - 25,264 each
      - 4 each
 
-In all the array has about 208,000 cells and 32 SRAMs. The tile is one master,
+In all the array has 230,406 cells after synthesis and 32 SRAMs. The cell
+counts are those of the synthesized netlists of d14a4fb, and `Size`_ gives
+where they go and why they differ from the first estimates. The tile is one master,
 placed R0 on the right of the spine and MY on the left, and it is identical in
 all eight placements. Both levels use LVT, RVT and SLVT cells, with SLVT at
 most 25% of the cells.
@@ -59,6 +61,226 @@ uncertainty is 8 ps on both, in both modes. The design has two modes:
 ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1,
 ``scan_mode`` = 1). Timing is closed at the slow corner (SS, 0.63 V, 100 C) and
 checked at the fast corner as well.
+
+Size
+----
+
+The planned sizes were estimates. The synthesized netlists of d14a4fb, whose
+RTL is unchanged at f600f8f, are larger at both levels:
+
+=====  ========  ===========  =========  =======
+Level  Planned   Synthesized  Registers  Ceiling
+=====  ========  ===========  =========  =======
+top    16,000    28,294       10,086     32,000
+tile   24,000    25,264       10,529     48,000
+=====  ========  ===========  =========  =======
+
+The function is as specified, so the plan now takes the synthesized sizes,
+which are within both ceilings. ``scripts/unit_cells.sh`` shows where the
+cells go. It runs the flow's synthesis step again for each level with every
+unit kept as a module of its own and counts the cells and registers of each
+unit (run on commit f600f8f, whose RTL is that of d14a4fb). Synthesis cannot
+optimize across kept borders, so the units add up to more cells than the
+flow's netlist (31,075 for the top and 26,903 for the tile), while the
+registers are the same. Shares are of the kept totals.
+
+.. list-table:: Spine, with the hierarchy kept
+   :header-rows: 1
+   :widths: 34 22 10 12 12 10
+
+   * - Unit
+     - Module
+     - Copies
+     - Registers
+     - Cells
+     - Share
+   * - link receivers
+     - ``tf_link_rx``
+     - 2
+     - 230
+     - 743
+     - 2.4%
+   * - window match
+     - ``tf_window_match``
+     - 2
+     - 0
+     - 3,147
+     - 10.1%
+   * - dispatchers
+     - ``tf_dispatch``
+     - 2
+     - 358
+     - 1,063
+     - 3.4%
+   * - broadcast and credit stages, track link outputs, hub idle
+     - ``ness_tf`` itself
+     - 1
+     - 445
+     - 1,350
+     - 4.3%
+   * - status and counters
+     - ``tf_status``
+     - 1
+     - 326
+     - 1,582
+     - 5.1%
+   * - reset control
+     - ``tf_reset_ctrl``
+     - 1
+     - 8
+     - 34
+     - 0.1%
+   * - AHB-Lite slave
+     - ``tf_ahb_slave``
+     - 1
+     - 51
+     - 194
+     - 0.6%
+   * - register crossing
+     - ``tf_cfg_cdc``
+     - 1
+     - 61
+     - 189
+     - 0.6%
+   * - register file and configuration master
+     - ``tf_cfg_master``
+     - 1
+     - 2,157
+     - 5,843
+     - 18.8%
+   * - row stations, own logic
+     - ``tf_spine_station``
+     - 4
+     - 409
+     - 1,089
+     - 3.5%
+   * - mergers
+     - ``tf_merge``
+     - 8
+     - 3,665
+     - 10,165
+     - 32.7%
+   * - track merge
+     - ``tf_track_merge``
+     - 8
+     - 2,376
+     - 5,676
+     - 18.3%
+   * - total
+     -
+     -
+     - 10,086
+     - 31,075
+     - 100%
+
+The hub (the first six rows) takes 25% of the spine's cells, the
+configuration path (the next three) 20% and the stations 55%. The azimuth
+wrap has no cells in the netlist, since it is wire from tile to tile. The
+layout puts 2,476 repeaters on its paths (see `Bus plan`_), which are not
+counted here.
+
+Most of the excess over the estimate is storage. Each merger holds two
+queues of 5 words of 36 bits, because a credit takes four cycles to return
+and five entries are needed to carry one word per cycle from each link to
+each tile (2,880 flops in the 8 mergers). Each track merge holds two queues
+of two 64-bit words (2,048 flops in all), and the register file holds the
+``WINDOW`` table of 8 tiles by 8 layers by 32 bits (2,048 flops), which the
+two window matches compare against every hit. The mergers, the track merges
+and the register file hold 8,198 of the 10,086 registers.
+
+.. list-table:: Tile, with the hierarchy kept
+   :header-rows: 1
+   :widths: 34 22 10 12 12 10
+
+   * - Unit
+     - Module
+     - Copies
+     - Registers
+     - Cells
+     - Share
+   * - hit input
+     - ``tf_hit_in``
+     - 1
+     - 40
+     - 86
+     - 0.3%
+   * - hit buffer control
+     - ``tf_hit_buffer``
+     - 1
+     - 100
+     - 435
+     - 1.6%
+   * - settings and weight table
+     - ``tf_tile_cfg``
+     - 1
+     - 362
+     - 1,351
+     - 5.0%
+   * - sequencer
+     - ``tf_sequencer``
+     - 1
+     - 330
+     - 1,004
+     - 3.7%
+   * - receptor memory control
+     - ``tf_receptor_mem``
+     - 1
+     - 570
+     - 1,646
+     - 6.1%
+   * - engine lanes, with the accumulators
+     - ``tf_engine_lane``
+     - 8
+     - 3,856
+     - 10,352
+     - 38.5%
+   * - slot clock gates, reset and idle
+     - ``tf_tile`` itself
+     - 1
+     - 21
+     - 98
+     - 0.4%
+   * - peak finder and its copy
+     - ``tf_peak_finder``
+     - 1
+     - 3,704
+     - 8,103
+     - 30.1%
+   * - interpolation divider
+     - ``tf_interp``
+     - 1
+     - 213
+     - 1,163
+     - 4.3%
+   * - classifier
+     - ``tf_classifier``
+     - 1
+     - 0
+     - 19
+     - 0.1%
+   * - edge exchange
+     - ``tf_edge_xchg``
+     - 1
+     - 1,133
+     - 2,292
+     - 8.5%
+   * - output queue
+     - ``tf_track_out``
+     - 1
+     - 200
+     - 354
+     - 1.3%
+   * - total
+     -
+     -
+     - 10,529
+     - 26,903
+     - 100%
+
+The tile is 5% over its estimate at 8 lanes. The accumulators and the peak
+finder's copy (3,072 flops each) and the edge registers do not scale with
+the lanes, so the lane count, which was the sizing parameter, could not bring
+the tile down to 24,000 (run record 001).
 
 Resets
 ------
@@ -169,16 +391,33 @@ head in the same cycle. The requirement of at most 8 cycles is met with no
 spare cycle, so a stage cannot be added to one row alone. If a wire misses
 timing, fix it with placement or repeaters, or add a stage to every path.
 
-Throughput. A tile evaluates one hit against its 128 cells every 8 cycles with
-16 lanes (16 cycles with 8), so eight tiles take one routed hit per cycle
-when the hits are spread evenly. The sustained workload sends events of 1,024
-routed hits, 128 to each tile, on both links. The testbench counts
-``routed_hits_per_kcycle`` in steady state over at least 8 events after the
-first has left, and the goal is at least 990, which leaves 1% for the
-measurement window alone. With 128 hits per tile an event takes 1,024 cycles
-of accumulation, so the peak finding, interpolation and output of one event
-must take fewer cycles than that, or the copy is not free in time and the
-engine stalls.
+Throughput. A tile evaluates one hit against its 128 cells in 128 / LANES
+cycles, which is 16 with the 8 lanes built, and the specification accepts 8
+lanes at that rate. With the hits spread evenly, eight tiles then sustain
+8 x 1,000 / 16 = 500 routed hits per 1,000 cycles. The goal is at least 495,
+which leaves 1% for the event boundaries.
+
+The sustained workload sends events of 1,024 routed hits, 128 to each tile,
+on both links. The testbench takes the cycle at which each event's EOE word
+leaves on a track link, the later of the two links, and reports the routed
+hits of events 1 to 8 over the cycles from the exit of event 0 to that of
+event 8, per 1,000 cycles and rounded down, as ``routed_hits_per_kcycle``.
+The engines alone need 8 x 128 x 16 = 16,384 cycles for those 8,192 hits,
+and 495 allows up to 16,549, which is 165 cycles for the eight boundaries.
+
+=============  ======  ==========================  ============================================
+Case           Cycles  Hits per 1,000 cycles       Run
+=============  ======  ==========================  ============================================
+engines alone  16,384  500                         derived above
+goal           16,549  495                         the top's sign-off limits
+workload run   16,404  499                         testbench on f600f8f, and 499 in the
+                                                   sign-off of d14a4fb
+=============  ======  ==========================  ============================================
+
+The boundaries therefore cost 20 cycles in all, 2.5 for each event. With 128
+hits per tile an event takes 2,048 cycles of accumulation, so the peak
+finding, interpolation and output of one event must take fewer cycles than
+that, or the copy is not free in time and the engine stalls.
 
 Tile event pipeline
 -------------------
@@ -556,8 +795,11 @@ spread about the mean arrival stays within the sign-off's limit for port
 registers. The sign-off counts the port budgets from the mean clock arrival at
 the port registers and does not see the insertion. The integrator does, through the
 clock-to-output arcs of the Liberty views, so the top's timing runs report the
-link ports against the clock pin as well. This budget is still open and is
-settled in the clock tree pass.
+link ports against the clock pin as well. The clock tree pass could not build
+the early branch, and the link port registers hang on the balanced tree (see
+"Ness-TF implementation, Clock trees"). The insertion that the chip must then
+balance is given in "Ness-TF integration notes, Port budgets and clock
+insertion".
 
 Power
 -----
@@ -575,8 +817,10 @@ feed points to the tile pins and the spine cells. The top takes the larger
 share because it carries the current of all eight tiles over up to 534 um.
 
 Each receptor SRAM counts 6 mW and each hit buffer 2 mW, which gives 16 mW
-of SRAM power per tile and 128 mW for the array. The standard-cell power comes
-from the activity of the workload run, which is not yet measured.
+of SRAM power per tile and 128 mW for the array. With the standard cells at
+the activity of the workload run, a tile takes 33.1 mW (sign-off of 1cffa88)
+and the whole array 271.5 mW, of which 6.3 mW are the spine's own cells
+(sign-off of d14a4fb).
 
 Test
 ----
@@ -590,10 +834,12 @@ holds the ``hclk`` flops. The chains are balanced, and none holds more than
 3,000 flops.
 
 With the tile's flops split evenly over its 8 chains, a top chain holds a
-quarter of one tile's flops plus a 32nd of the spine's ``clk`` flops. With about
-10,000 flops per tile and 6,000 in the spine, that is 2,500 + 190 = 2,690
-*(estimate)*. The limit holds while a tile has at most about
-4 x (3,000 - 190) = 11,200 flops.
+quarter of one tile's flops plus a 32nd of the spine's ``clk`` flops. With
+10,529 flops per tile and 9,974 ``clk`` flops in the spine (the synthesized
+netlists of d14a4fb, less the 102 ``hclk`` flops and the 10 synchronizer
+stages), that is 2,632 + 312 = 2,944, and the scan shift simulation of
+d14a4fb counts 2,943 to 2,945 flops in a chain. The limit holds while a tile
+has at most about 4 x (3,000 - 312) = 10,752 flops.
 
 A scan shift simulation runs through every chain, and a short four-state
 simulation checks that no control output is unknown after reset.
