@@ -348,10 +348,11 @@ Order of events on a track link                    The order in which the merger
 Throughput and latency
 ----------------------
 
-A tile evaluates one hit against its 128 cells in 8 cycles (16 lanes), or 16
-cycles with 8 lanes. With hits spread evenly over the tiles, the array
-therefore takes one routed hit per cycle. A routed hit is one hit delivered
-to one tile. Latencies are counted as cycles of the pipeline, with the cycle
+A tile evaluates one hit against its 128 cells in 128/``LANES`` cycles: 8
+cycles with 16 lanes and 16 cycles with 8. With hits spread evenly over the
+eight tiles, the array takes one routed hit per cycle with 16 lanes and one
+every two cycles with 8 (500 per 1,000 cycles). A routed hit is one hit
+delivered to one tile. Latencies are counted as cycles of the pipeline, with the cycle
 in which the link input register holds the hit as cycle 1. The hit is
 written into its tile's hit buffer in cycle 8, on every tile, when no queue
 is full. An edge transfer is in the sender's transmit register in cycle 1
