@@ -55,10 +55,41 @@ flat-timing-placed:
 	  NETLIST=$(PLACED_DIR)/ness_tf.v SPEF=$(PLACED_DIR)/ness_tf.spef $(PNR_CMD) scripts/placed_parasitics.tcl
 	@$(call flat_all,$(PLACED_DIR),$(PLACED_LEVELS),ESTIMATED_PARASITICS=1 IDEAL_CLOCKS=1)
 
-# layout targets, on the latest DEF of each level
+# layout, scan and clock targets, on the final layouts
+# Each folder can be pointed elsewhere from the environment, for example at a
+# frozen copy of an earlier layout, and the scripts read the same variables.
+TILE_WORK    ?= $(BUILD)/tf_tile
+TOP_WORK     ?= $(BUILD)/ness_tf
+TILE_SIGNOFF ?= $(BUILD)/signoff/tf_tile
+TOP_SIGNOFF  ?= $(BUILD)/signoff/ness_tf
+TARGETS_DIR  ?= $(OWN_DIR)/targets
+export TILE_WORK TOP_WORK TILE_SIGNOFF TOP_SIGNOFF
+
+# the sign-off's netlists and parasitics of each level and corner
+slow_SPEF = SS.spef
+fast_SPEF = FF.spef
+clock_tf_tile = SDC=constraints/tf_tile/func.sdc NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+  SPEF=$(TILE_SIGNOFF)/parasitics/$($(1)_SPEF)
+clock_ness_tf = SDC=constraints/ness_tf/func.sdc NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  SPEF=$(TOP_SIGNOFF)/parasitics/$($(1)_SPEF) TILE_LIB=$(TILE_WORK)/views/tf_tile_$(1).lib
+clock_flat = SDC=constraints/ness_tf/func.sdc NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  SPEF=$(TOP_SIGNOFF)/parasitics/$($(1)_SPEF) TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+  TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$($(1)_SPEF)
+
+# One clock tree run: $(1) level, $(2) corner. A failed run is remembered and
+# the others still run, so that the script reports every figure.
+clock_run = echo "clock_tree: $(1) $(2)"; \
+  LEVEL=$(1) CORNER=$(2) LIBS="$($(2)_LIBS)" REPORT=$(TARGETS_DIR)/$(1)_$(2).rpt $(call clock_$(1),$(2)) \
+  $(PNR_CMD) scripts/clock_tree.tcl > $(TARGETS_DIR)/$(1)_$(2).log 2>&1 || \
+  { status=1; tail -n 3 $(TARGETS_DIR)/$(1)_$(2).log; };
+
 .PHONY: check-targets
 check-targets:
-	python3 scripts/check_targets.py --tile-lef $(TILE_VIEW_LEF) $(addprefix --lef ,$(PLATFORM_LEFS))
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/*.rpt
+	@status=0; $(foreach level,tf_tile ness_tf flat,$(foreach corner,slow fast,$(call clock_run,$(level),$(corner)))) \
+	python3 scripts/check_targets.py --stage final $(addprefix --lef ,$(PLATFORM_LEFS)) --clock-reports $(TARGETS_DIR) \
+	  --table $(TARGETS_DIR)/targets.txt || status=1; exit $$status
 
 # bus plan table, from the layouts, the latency bench and flat timing
 .PHONY: bus-plan
