@@ -18,7 +18,7 @@ TOP_RTL_FILES  ?= $(call design_files,designs/ness_tf.json)
 export TILE_RTL_FILES TOP_RTL_FILES
 
 # The flow's make, for one level
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
          WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -206,15 +206,18 @@ model:
 
 # Own checks beside sign-off: flat timing, layout targets, bus plan
 include scripts/checks.mk
+include flow/handoff.mk
 
-# Whole sign-off: both levels to GDS, the sign-off command on the tile and
-# then the top, and the project's own checks. Each step runs even when an
-# earlier one fails, and the target fails if any did.
-.PHONY: signoff
-signoff: gds-tile views-tile gds-top
+# Whole sign-off: both levels to GDS, the sign-off command on each level, and
+# the project's own checks. The tile's sign-off runs beside the top's flow.
+# Each step runs even when an earlier one fails, and the target fails if any
+# did.
+SIGNOFF_TILE_JOBS ?= 6
+
+.PHONY: signoff signoff-levels signoff-tile signoff-top
+signoff:
 	@status=0; \
-	signoff run signoff/tf_tile.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/ness_tf.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-levels || status=1; \
 	scripts/run_latency_bench.sh || status=1; \
 	scripts/check_reset_x.sh || status=1; \
 	scripts/scan_shift_sim.sh || status=1; \
@@ -222,3 +225,11 @@ signoff: gds-tile views-tile gds-top
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory bus-plan || status=1; \
 	exit $$status
+
+signoff-levels: signoff-tile signoff-top
+
+signoff-tile: gds-tile views-tile
+	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log
+
+signoff-top: gds-top
+	signoff run signoff/ness_tf.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff_ness_tf.log

@@ -29,8 +29,11 @@ describe how the design is built, checked and handed over.
      - the faults found in the plan, their fixes and the runs that cover
        them
    * - `Ness-TF integration notes`_
-     - views, pins, clocks, resets, power and scan for the chip that takes
-       the block
+     - pins, port budgets, clocks, resets, power and scan for the chip that
+       takes the block
+   * - `Ness-TF hand-off views`_
+     - the views that ``make handoff`` writes for each level, and how each
+       was checked
 
 .. _Ness-TF plan: plan.html
 .. _Ness-TF interface: interface.html
@@ -38,3 +41,4 @@ describe how the design is built, checked and handed over.
 .. _Ness-TF implementation: implementation.html
 .. _Ness-TF design review: design_review.html
 .. _Ness-TF integration notes: integration.html
+.. _Ness-TF hand-off views: handoff.html

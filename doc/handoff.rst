@@ -1,0 +1,369 @@
+Ness-TF hand-off views
+======================
+
+Ness-TF goes to chip integration as the hard block ``ness_tf``, which holds
+eight placements of the hardened tile ``tf_tile`` around a spine (see "Ness-TF
+integration notes"). You receive the views of both levels: those of
+``ness_tf`` to place and time the block in your chip, and those of
+``tf_tile`` to time paths through both levels. One make target writes them
+from the routed layouts. None of them is kept in the repository.
+
+The figures in this guide come from the layouts of commit d14a4fb, the tile's
+and the top's last complete layout. They will be replaced by those of the
+final layout once it exists.
+
+Writing the views
+-----------------
+
+From the project's root, run::
+
+    make handoff NUM_CORES=2
+
+This first brings the final layouts up to date (the stages ``gds-tile``,
+``views-tile`` and ``gds-top``), which can start long layout runs, and then
+runs ``make handoff-views``. To write the views of layouts that are already
+built, without any flow stage, run ``make handoff-views`` alone. It reads the
+layouts under ``$(BUILD)``, which must be a relative path inside the project.
+A folder of kept layouts can be given through a link, for example::
+
+    make handoff-views BUILD=build/kept NUM_CORES=2
+
+where ``build/kept`` holds ``tf_tile`` and ``ness_tf`` as the flow leaves
+them, the tile's ``views`` folder included. ``make handoff-check`` runs the checks of `Checks`_ again on views that
+are already written.
+
+Every step is a session of its own with ``NUM_CORES`` threads, and each
+prints one line as it starts. Its log, and the checks' reports, are kept in
+``$(BUILD)/handoff/work/LEVEL/``. A session that fails prints the end of
+its log and stops the target. The checks run to the end and fail the target
+if any of them failed. On the layouts of d14a4fb, ``make handoff-views`` took
+7 minutes with ``NUM_CORES=2``, checks included.
+
+Files
+-----
+
+The views are written to ``$(BUILD)/handoff/tf_tile/`` and
+``$(BUILD)/handoff/ness_tf/``. Below, LEVEL stands for ``tf_tile`` or
+``ness_tf``, CORNER for ``slow``, ``fast`` or ``typical``, and MODE for
+``func`` or ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - File
+     - Content
+     - Written by
+   * - ``LEVEL.gds``
+     - layout; the top's holds the tile's layout as well
+     - a copy of the flow's ``6_final.gds``
+   * - ``LEVEL.lef``
+     - abstract with the pins and an obstruction over every layer that the
+       block uses
+     - ``write_abstract_lef -bloat_occupied_layers``, in the slow corner's
+       session
+   * - ``LEVEL_CORNER.lib``
+     - timing model, one cell named LEVEL in the library LEVEL_CORNER
+     - ``write_timing_model``, in a session for each corner
+   * - ``LEVEL.v``
+     - routed gate netlist
+     - a copy of the flow's ``6_final.v``
+   * - ``LEVEL_CORNER.spef``
+     - parasitics of the routed wires
+     - ``extract_parasitics`` and ``write_spef`` of the open extractor
+   * - ``LEVEL_MODE.sdc``
+     - constraints of the mode, with numbers in place of the sign-off's
+       helper
+     - ``write_sdc`` and ``flow/scripts/handoff_sdc.tcl``
+
+The scripts are ``flow/handoff.mk`` and, in ``flow/scripts``,
+``handoff_extract.tcl``, ``handoff_views.tcl`` and ``handoff_sdc.tcl``. On
+d14a4fb the tile's files take 305 MB and the top's 525 MB, most of it the
+layouts and the parasitics.
+
+Corners
+-------
+
+Every corner is read with the ASAP7 NLDM libraries of all three threshold
+flavours (LVT, RVT and SLVT) at its process point.
+
+=========  ================  ====================================
+Corner     Standard cells    Parasitics
+=========  ================  ====================================
+slow       SS                nominal, from the platform's rules
+fast       FF                nominal, from the platform's rules
+typical    TT                nominal, from the platform's rules
+=========  ================  ====================================
+
+The tile's SRAM macros have a typical view only, which is read at every
+corner. The tile's constraints derate them by 10% where every other cell gets
+5%. The top's sessions read the tile's Liberty views from
+``$(BUILD)/tf_tile/views``, the same files that the top's sign-off reads.
+
+Timing views
+------------
+
+Each corner's model is written in a session that loads that corner alone.
+With several corners loaded, the fast view would get the slow corner's
+clock-to-output delays and hide hold misses at the top.
+
+The model is written from the functional constraints,
+``constraints/LEVEL/func.sdc``, read on the built clock tree with the
+extracted parasitics, with two changes:
+
+* Every ``set_driving_cell`` is left out, since a driver on the clock port
+  would be counted into every arc.
+* The scan controls stay free, as in the flow's own views, so that the scan
+  paths keep their arcs.
+
+Every arc includes the block's clock insertion, so you time the block from
+its clock pin. Each timing group is written twice, once with ``sdf_cond :
+"1'b1"`` for the early delays and once without it for the late ones. No
+derate is folded into the arcs. Your derates apply to the block as to any
+cell, and the check below times the model under the block's own derates of
+0.95 and 1.05.
+
+Note these limits of the models:
+
+* The tool leaves exceptions with ``-to`` or ``-through`` out of a model
+  (warning LPN-0006, at the top). The check below finds no judged port whose
+  timing this changes.
+* No arc can hold a bound that ignores the clock trees
+  (``set_max_delay -ignore_clock_latency``). The top bounds ``rst_n`` to 941
+  ps in this way, and its view lets ``rst_n`` arrive later than that bound
+  by the clock arrival at the registers that take it (59.6 ps at the slow
+  corner, 44.6 ps at typical, 35.8 ps at fast). Time ``rst_n`` against the
+  bound of the constraints, not against the view.
+* The scan controls have arcs with the flow's budget of ten cycles. Sign-off
+  holds them by case analysis in both modes, and so should you.
+
+The tile's hand-off views are written from the parasitics below, while the
+tile's views in ``$(BUILD)/tf_tile/views``, which the top was built and
+signed off with, come from the place and route tool's own extraction. At the
+slow corner their arcs at the smallest slew and load differ by up to 6.3 ps
+(5.1 ps on clock-to-output), and by 31 ps on the setup of ``scan_en``.
+
+Parasitics
+----------
+
+The parasitics are extracted from the routed DEF with the platform's LEF
+files (at the top also the tile's abstract) and its extraction rules,
+``rcx_patterns.rules``, by the open extractor that sign-off runs. The cut
+layers get the platform's via resistances from ``setRC.tcl``. ASAP7 has one
+rules file, so the slow, fast and typical SPEF files hold the same nominal
+extraction, written three times. Sign-off defines its corners the same way
+for ASAP7 (slow with maximum RC and fast with minimum RC only where a kit has
+such rules).
+
+The place and route tool's own extraction, with the same rules, was not used.
+On the tile of d14a4fb it gives 8.6% more capacitance than sign-off's, and at
+the top it puts the mean clock arrival at the registers 26 ps earlier at the
+slow corner (617.8 against 644.0 ps). The top's hand-off SPEF of d14a4fb
+equals the one that sign-off extracted, apart from its header.
+
+Constraints
+-----------
+
+``LEVEL_MODE.sdc`` holds the constraints of ``constraints/LEVEL/MODE.sdc`` as
+sign-off reads them, on the routed block:
+
+* the clocks, their uncertainties, the derates and the exceptions,
+* the scan controls held by case analysis (0 in ``func``, 1 in ``shift``),
+* the driver of every input (BUFx4_ASAP7_75t_R) and the load of every output
+  (10 fF at the tile, 5 fF at the top).
+
+The parts that only the flow reads, which leave the scan controls free, are
+not in it. The file is written by ``write_sdc``, so it names every port and
+library cell and has no comments of its own. The reasons for the clocks and
+exceptions stand in ``constraints/``.
+
+The file sources nothing. In ``constraints/`` every port budget counts from
+the mean clock arrival at the block's registers, through the sign-off's helper
+``at_mean_arrival``, which names a reference register at each corner. In the
+hand-off file every port delay counts from the clock edge at the clock port
+instead, and holds the clock arrival at that register as a number:
+
+===============  ======================================================
+Delay            In the hand-off file
+===============  ======================================================
+input ``-max``   budget plus the late arrival at the slow corner
+input ``-min``   budget plus the early arrival at the fast corner
+output ``-max``  budget less the early arrival at the slow corner
+output ``-min``  budget less the late arrival at the fast corner
+===============  ======================================================
+
+For example, the top's hit inputs have ``set_input_delay {*}$core -max 375``
+in ``constraints/ness_tf/func.sdc`` and ``set_input_delay 1062.96 ...
+-max`` in ``ness_tf_func.sdc``. The head of each file lists its reference
+registers and their arrivals. Those of d14a4fb, in ps, are the same in both
+modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 8 52 10 10
+
+   * - Level
+     - Corner
+     - Clock
+     - Reference register clock pin
+     - Early
+     - Late
+   * - tf_tile
+     - slow
+     - clk
+     - ``u_peak_finder.g_half[1].g_col[5].resp[34]$_DFF_P_/CLK``
+     - 193.95
+     - 232.76
+   * - tf_tile
+     - fast
+     - clk
+     - ``u_peak_finder.g_half[0].g_col[4].resp[15]$_DFF_P_/CLK``
+     - 112.73
+     - 134.05
+   * - ness_tf
+     - slow
+     - clk
+     - ``u_cfg_master.g_window[56].value[2]$_SDFF_PP0_/CLK``
+     - 601.69
+     - 687.96
+   * - ness_tf
+     - fast
+     - clk
+     - ``u_cfg_master.g_window[59].value[23]$_SDFF_PP1_/CLK``
+     - 397.23
+     - 452.13
+   * - ness_tf
+     - slow
+     - hclk
+     - ``u_cfg_cdc.held_wdata[19]$_DFFE_PP_/CLK``
+     - 79.47
+     - 92.42
+   * - ness_tf
+     - fast
+     - hclk
+     - ``u_cfg_cdc.held_wdata[19]$_DFFE_PP_/CLK``
+     - 44.88
+     - 51.84
+
+At the top these are the registers that sign-off's timing of d14a4fb names.
+
+The hand-off file therefore times setup at the slow corner and hold at the
+fast corner as ``constraints/`` does, with one difference. A port path there
+earns credit for the clock path that its register shares with the reference
+register, which a number cannot carry, so its slack under the hand-off file
+is lower by that credit (up to 15.0 ps at the tile and 12.2 ps at the top on
+d14a4fb). Setup at the fast or typical corner, and hold at the slow or
+typical corner, are timed against the slow corner's arrival in ``-max``
+delays and the fast corner's in ``-min`` delays. There the budgets are off by
+the difference between the corners' arrivals, which at the top's ``clk`` is
+200 to 240 ps.
+
+Checks
+------
+
+``make handoff-views`` ends with two checks of every level, which
+``make handoff-check`` also runs alone. Both run in the place and route
+tool's timer.
+
+The timing view check, ``scripts/handoff_check.tcl``, times every port at
+each corner twice, once on the routed block with its SPEF and once on the
+Liberty view placed in a wrapper, both under the constraints that the view was
+written from. An output gives its earliest and latest arrival, an input the
+earliest and latest arrival that its paths allow, all from the clock edge at
+the clock port. The check fails when a figure differs by more than 5 ps, or
+when a port has a path on one side only. The ports named under
+`Timing views`_ (``rst_n`` at the top and the scan controls) are reported and
+not judged.
+
+.. list-table:: Largest difference of the view from the routed block, ps
+   :header-rows: 1
+   :widths: 14 12 16 16 16 16
+
+   * - Level
+     - Corner
+     - Input, latest
+     - Input, earliest
+     - Output, latest
+     - Output, earliest
+   * - tf_tile
+     - slow
+     - -0.01
+     - -0.01
+     - +0.53
+     - -0.55
+   * - tf_tile
+     - fast
+     - +0.01
+     - +0.00
+     - +0.38
+     - -0.32
+   * - tf_tile
+     - typical
+     - -0.01
+     - -0.00
+     - +0.43
+     - -0.41
+   * - ness_tf
+     - slow
+     - -0.72
+     - -0.01
+     - +0.92
+     - -0.91
+   * - ness_tf
+     - fast
+     - -0.37
+     - +0.01
+     - +0.66
+     - -0.53
+   * - ness_tf
+     - typical
+     - -0.57
+     - +0.00
+     - +1.11
+     - -0.66
+
+The tile has 654 judged inputs and 667 outputs, the top 189 and 199.
+
+The constraint check, ``scripts/handoff_sdc_check.tcl``, times the routed
+block in each mode twice, once under ``constraints/`` as sign-off reads them
+and once under the hand-off file, for setup at the slow corner and for hold
+at the fast one. It takes the worst slack of the block and of every port
+without the credit for shared clock paths, which the hand-off file cannot
+give, and fails when a figure differs by more than 0.1 ps. It also reports
+the credit that the hand-off file gives up. On d14a4fb every figure agreed to
+0.01 ps.
+
+==========  ==============  ====================  ================================
+Level       Check           Worst slack, ps       Credit given up, largest
+==========  ==============  ====================  ================================
+tf_tile     setup, slow     6.55                  15.0 ps (``scan_out[5]``)
+tf_tile     hold, fast      9.19                  8.4 ps (``scan_out[1]``)
+ness_tf     setup, slow     17.92                 12.2 ps (``hrdata[13]``)
+ness_tf     hold, fast      10.24                 6.3 ps (``scan_out[32]``)
+==========  ==============  ====================  ================================
+
+The slacks are those of the functional mode under ``constraints/``, with the
+credit, in the place and route tool's timer. In shift mode the figures given
+up are the same. Note that sign-off's own timing of d14a4fb reports a worst
+setup slack of 53.9 ps at the top's slow corner, so the two timers do not
+agree on the block's worst path, and this guide does not settle which is
+right.
+
+Each check was seen to fail on a changed input. With 20 ps added to the late
+rise table of ``cfg_ack`` in a copy of ``tf_tile_slow.lib``, the timing view
+check reported +21.18 ps at ``cfg_ack`` and failed. With 2 ps added to the
+``-max`` delay of the tile's inputs in a copy of ``tf_tile_func.sdc``, the
+constraint check reported -2.00 ps on the inputs and failed.
+
+Not checked
+-----------
+
+* The GDS and the netlist are copies of the files that sign-off reads, and no
+  step here checks them again.
+* The tile's abstract is the same file as the one in
+  ``$(BUILD)/tf_tile/views``, which the top was built with. The top's
+  abstract has not been checked against its layout.
+* The constraint files at the typical corner, and at the corners named above
+  where they are not exact, were not compared with ``constraints/``.
+* The top's views come from the layout of d14a4fb, which still has open
+  sign-off items ("Ness-TF integration notes, Open items").
