@@ -265,35 +265,53 @@ Power grid
      - 0.544 um, 10.8 um
      - straps over the whole die, which land on the tiles' M6 pins
    * - top
-     - M8, M9
+     - M7, over the tiles
+     - 0.544 um, 2.7 um
+     - three more pairs between each two of the die's, within each tile's
+       outline and halo
+   * - top
+     - M8
+     - 1.6 um, 10.8 um
+     - supply, carried across to the M9 straps under the bumps
+   * - top
+     - M9
      - 2.0 um, 10.8 um
-     - supply, as wide as the rules allow
+     - supply, as wide as the rules allow, and the supply pins
 
 The tile keeps M7 free of supply. Vias from M6 to M7 are placed at a cut pitch
 of 0.34 by 0.08 um, and from M8 to M9 at 0.114 um, because the defaults of
 ``pdngen`` break the via spacing rules above M6. The VDD and VSS straps of a
 pair on M8 and M9 stand 1.0 um apart, the spacing that the rules require
-between wires over 1 um wide. The first grid had 1.6 um straps on M8 and M9
-every 21.6 um, and the top dropped 3.8% on VDD and 3.5% on VSS, mostly along
-the M9 straps between the feed points (run record 011).
+between wires over 1 um wide.
 
 Static IR drop is checked by the sign-off command at the power of the
 workload. The tile is fed over its M6 supply pins, and its limit is 1.0%. The
-top is fed at points on its M9 straps that stand for the chip's bumps, and its
-limit is 2.0%. The bumps are taken in a grid of 43.2 um (four times the M9
-pitch) with the two nets interleaved, so that every fourth VDD strap and every
-fourth VSS strap carries a point every 43.2 um, the VSS points on the straps
-18.6 um to the side of and 21.6 um higher than the VDD points. ``scripts/power_sources.py``
-writes them from the routed DEF:
+top's limit is 2.0%, and its feed points stand for the chip's bumps. The
+specification's 3% a rail is shared between the two levels in this way.
 
-===========  ======================  =========================  ======
-Net          Straps (x, um)          Points (y, um)             Count
-===========  ======================  =========================  ======
-``VDD``      8.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112
-``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91
-===========  ======================  =========================  ======
+The bumps stand in rows 21.6 um apart, VDD and VSS rows in turn. In a row
+they are 43.2 um apart (every fourth M9 strap of the net), and each VSS row is
+shifted by 18.6 um against the VDD rows, so that every bump sits on a strap of
+its own net. The nearest bumps of the two nets are then 28.5 um apart, and the
+pad is 11 um wide, 39% of that pitch, which a flip-chip bump at this pitch can
+have. Each pad is fed at five points, 2 um apart along the strap under it.
+``scripts/power_sources.py`` writes them from the routed DEF:
+
+===========  ======================  =========================  =====  ======
+Net          Straps (x, um)          Bumps (y, um)              Bumps  Points
+===========  ======================  =========================  =====  ======
+``VDD``      8.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112    560
+``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91     455
+===========  ======================  =========================  =====  ======
 
 The top's sign-off configuration lists these points under ``power.sources``.
+The grid came to this form in three steps, each judged by the sign-off's
+drop on the routed top of d14a4fb with the new grid put in its place (run
+record 012). The sign-off takes each tile's current in at the middle of
+every M6 pin, so that with M7 pairs every 10.8 um up to 9 mV was lost on the
+5.5 um of M6 between that point and the next strap. The pairs every 2.7 um
+over the tiles cut that part, and the M8 pairs every 10.8 um the part that
+crossed to the straps with bumps.
 
 Top placement
 -------------

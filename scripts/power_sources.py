@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Feed points of the top's supply, from its routed DEF.
 
-Prints the [power] sources of signoff/ness_tf.toml: the chip's bumps, in a
-grid of 43.2 um on the M9 straps of each net that lie 43.2 um apart, with
-the VSS points on the straps half a bump pitch to the side of and 21.6 um
-above the VDD points.
+Prints the [power] sources of signoff/ness_tf.toml. The chip's bumps stand
+in rows 21.6 um apart, VDD and VSS rows in turn, 43.2 um apart in a row and
+centred on an M9 strap of their net, the VSS row shifted by half a bump
+pitch. Each bump's pad is fed at points 2 um apart along every strap of its
+net that the pad covers.
 """
 import argparse
 import re
@@ -12,6 +13,8 @@ import sys
 
 BUMP_PITCH = 43.2
 FIRST_Y = {"VDD": 21.6, "VSS": 43.2}
+POINT_STEP = 2.0
+PAD = 11.0
 
 
 def m9_straps(path):
@@ -47,9 +50,31 @@ def m9_straps(path):
     return straps
 
 
+def pad_points(lines, centre_x, centre_y, pad):
+    """Points along each strap of the net under a square pad."""
+    if pad <= 0:
+        return [f'["M9", {centre_x:.3f}, {centre_y:.3f}]']
+    half = pad / 2
+    count = max(1, int(pad // POINT_STEP))
+    first = centre_y - (count - 1) * POINT_STEP / 2
+    points = []
+    for x, low, high in lines:
+        if abs(x - centre_x) > half:
+            continue
+        for index in range(count):
+            y = first + index * POINT_STEP
+            if low < y < high:
+                points.append(f'["M9", {x:.3f}, {y:.3f}]')
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--pad", type=float, default=PAD,
+                        help="pad width in um; 0 gives one point a bump")
+    parser.add_argument("--column-pitch", type=float, default=BUMP_PITCH,
+                        help="bump pitch in a row, in um")
     args = parser.parse_args()
     straps = m9_straps(args.def_file)
     print("[power]")
@@ -57,21 +82,23 @@ def main():
         if net not in straps:
             sys.exit(f"power_sources: {net} has no M9 stripe")
         lines = sorted(set(straps[net]))
-        step = round(BUMP_PITCH / (lines[1][0] - lines[0][0]))
+        step = round(args.column_pitch / (lines[1][0] - lines[0][0]))
         first = 0 if net == "VDD" else step // 2
         y_first = FIRST_Y[net]
         points = []
+        bumps = 0
         for x, low, high in lines[first::step]:
             y = y_first
             while y < high:
                 if y > low:
-                    points.append(f'["M9", {x:.3f}, {y:.3f}]')
+                    bumps += 1
+                    points.extend(pad_points(lines, x, y, args.pad))
                 y += BUMP_PITCH
         print(f"sources.{net} = [")
         for index in range(0, len(points), 4):
             print("  " + ", ".join(points[index:index + 4]) + ",")
         print("]")
-        print(f"power_sources: {net} {len(points)} points on {len(lines[first::step])} straps",
+        print(f"power_sources: {net} {bumps} bumps, {len(points)} points",
               file=sys.stderr)
 
 
