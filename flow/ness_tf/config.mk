@@ -107,10 +107,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_layers.tcl
 export WRAP_ROUTE_LAYERS = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_gate.tcl
-# Wrap nets whose tile pins lie under an M7 strap read 25 to 45 ps short on
-# global routes and meet once routed and extracted, so the top's gate allows
-# them.
-export ROUTE_START_SLACK = -50
+export ROUTE_START_SLACK = -20
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # fill of each threshold, without decaps: the platform would add them after
