@@ -16,3 +16,19 @@ do-views:
 .PHONY: do-outline
 do-outline:
 	($(TIME_CMD) $(OPENROAD_CMD) $(FLOW_SCRIPTS)/tile_outline.tcl) 2>&1 | tee $(abspath $(LOG_DIR)/1_3_outline.log)
+
+# Merge the routed DEF with the cells' GDS, each cell written once, and stop
+# on coincident duplicates. The stock merge adds every file into the cells of
+# the same name, so a block's own standard cells doubled those of the library.
+# PYTHON_EXE must have the klayout module.
+.PHONY: do-gds-once
+do-gds-once:
+	@mkdir -p $(LOG_DIR)
+	$(UNSET_AND_MAKE) do-klayout_tech do-klayout
+	($(TIME_CMD) $(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_merge.py --design $(DESIGN_NAME) \
+	   --def $(RESULTS_DIR)/6_final.def --tech $(OBJECTS_DIR)/klayout.lyt \
+	   $(if $(GDS_LAYER_MAP),--layer-map $(GDS_LAYER_MAP)) --out $(GDS_MERGED_FILE) $(GDS_FILES)) \
+	  2>&1 | tee $(abspath $(LOG_DIR)/6_1_merge.log)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_duplicates.py $(GDS_MERGED_FILE) --reference $(GDS_FILES) \
+	  2>&1 | tee $(abspath $(LOG_DIR)/6_2_duplicates.log)
+	cp $(GDS_MERGED_FILE) $(GDS_FINAL_FILE)
