@@ -112,7 +112,7 @@ TOP_ECO ?= 0
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 $(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk flow/scripts/eco.tcl))
 $(eval $(call stage_key,ness_tf,final,$(TOP_BEFORE_FINAL),flow/scripts/top_final_report.tcl))
-$(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key))
+$(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key scripts/gds_merge.py scripts/gds_duplicates.py flow/flow.mk))
 
 $(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done
 $(BUILD)/ness_tf/gds.key: $(BUILD)/tf_tile/gds.done
@@ -123,7 +123,7 @@ $(eval $(call flow_stage,ness_tf,place,do-place do-place-report))
 $(eval $(call flow_stage,ness_tf,cts,do-cts))
 $(eval $(call flow_stage,ness_tf,grt,do-5_1_grt))
 $(eval $(call flow_stage,ness_tf,final,$(FINAL_TARGETS)))
-$(eval $(call flow_stage,ness_tf,gds,do-gds))
+$(eval $(call flow_stage,ness_tf,gds,do-gds-once))
 
 $(BUILD)/ness_tf/route.done: $(BUILD)/ness_tf/route.key
 	$(call flow,ness_tf) $(ROUTE_TARGETS)
