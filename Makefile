@@ -26,12 +26,11 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 # A stage runs again only when the hash of its inputs changes: its files, the
-# settings given on the command line (but the thread count, the build folder
-# and TOP_ECO, which only chooses the stage before the top's final stage) and
-# the key of the stage before. The key file is rewritten only then, so make
-# sees a new date only then.
+# settings given on the command line (but the thread count and the build
+# folder) and the key of the stage before. The key file is rewritten only
+# then, so make sees a new date only then.
 # $(1) level, $(2) stage, $(3) stage before, $(4) input files
-KEY_SETTINGS = $(filter-out NUM_CORES=% BUILD=% TOP_ECO=%,$(MAKEOVERRIDES))
+KEY_SETTINGS = $(filter-out NUM_CORES=% BUILD=%,$(MAKEOVERRIDES))
 
 define stage_key
 $(BUILD)/$(1)/$(2).key: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
@@ -106,12 +105,10 @@ $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
 $(eval $(call stage_key,ness_tf,cts,place,$(TOP_CTS)))
 $(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_layers.tcl route_gate.tcl) tools/pnr.tcl))
 $(eval $(call stage_key,ness_tf,route,grt,))
-# The timing ECO runs ahead of the final stage only with TOP_ECO=1: on the
-# layout of 81c2da5 its detailed routing left 49 violations after 16 minutes.
-TOP_ECO ?= 0
-TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
-$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk flow/scripts/eco.tcl))
-$(eval $(call stage_key,ness_tf,final,$(TOP_BEFORE_FINAL),flow/scripts/top_final_report.tcl))
+# The timing ECO runs in every build, and passes the routed database through
+# when no endpoint is under its margins.
+$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_extract.tcl)))
+$(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key scripts/gds_merge.py scripts/gds_duplicates.py flow/flow.mk))
 
 $(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done
