@@ -53,7 +53,10 @@ def main():
                         help="strap width of each layer, in um")
     args = parser.parse_args()
     widths = {item.split("=")[0]: float(item.split("=")[1]) for item in args.widths.split(",")}
-    cuts = via_cuts(args.def_path)
+    try:
+        cuts = via_cuts(args.def_path)
+    except OSError as error:
+        fail(f"cannot read the DEF: {error}")
     if not cuts:
         fail(f"no via arrays in {args.def_path}")
 
@@ -85,14 +88,17 @@ def main():
 
     # worst instance
     worst = None
-    with open(f"{args.ir_dir}/{args.net}.voltage.csv") as source:
-        rows = csv.reader(source)
-        next(rows)
-        for row in rows:
-            volts = float(row[5])
-            key = volts if args.net == "VDD" else -volts
-            if worst is None or key < worst[0]:
-                worst = (key, row)
+    try:
+        with open(f"{args.ir_dir}/{args.net}.voltage.csv") as source:
+            rows = csv.reader(source)
+            next(rows)
+            for row in rows:
+                volts = float(row[5])
+                key = volts if args.net == "VDD" else -volts
+                if worst is None or key < worst[0]:
+                    worst = (key, row)
+    except (OSError, StopIteration, ValueError, IndexError) as error:
+        fail(f"cannot read the voltage file: {error}")
     if worst is None:
         fail("no instance voltages")
     name, x, y, volts = worst[1][0], float(worst[1][3]), float(worst[1][4]), float(worst[1][5])
