@@ -27,11 +27,11 @@ flat_run = MODE=$(1) CORNER=$(2) LIBS="$($(2)_LIBS)" SDC=constraints/ness_tf/$(1
 flat_all = status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(call flat_run,$(mode),$(corner),$(1),$(2),$(3)))) exit $$status
 
-# flat timing on the routed levels, with extracted parasitics
+# flat timing on the routed levels, with the sign-off's netlists and
+# parasitics of each level
 # No target here depends on a flow stage, to avoid starting the flow from a
 # check. Each script fails instead when an input is missing.
-ROUTED_LEVELS = TOP_NETLIST=$(call results,ness_tf)/6_final.v TOP_SPEF=$(call results,ness_tf)/6_final.spef \
-  TILE_NETLIST=$(call results,tf_tile)/6_final.v TILE_SPEF=$(call results,tf_tile)/6_final.spef
+ROUTED_LEVELS = TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF)
 
 .PHONY: flat-timing
 flat-timing:

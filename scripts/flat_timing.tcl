@@ -22,19 +22,45 @@ proc say {text} {
 }
 
 # check the inputs
-foreach name {MODE CORNER LIBS SDC TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
+foreach name {MODE CORNER LIBS SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-}
-foreach path [concat $::env(LIBS) $::env(SDC) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TILE_NETLIST) $::env(TILE_SPEF)] {
-  if {![file readable $path]} { fail "cannot read $path" }
 }
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set estimated [expr {[info exists ::env(ESTIMATED_PARASITICS)] && $::env(ESTIMATED_PARASITICS)}]
 set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)}]
 
+# Take placed levels from the files given. Routed levels are read as the
+# sign-off read them, from its folder of each level: its netlist, and its
+# parasitics of this corner. The flow's own extraction reads the top's clock
+# trunk faster (run record 014).
+if {$estimated} {
+  foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+  }
+  set top_netlist $::env(TOP_NETLIST)
+  set top_spef $::env(TOP_SPEF)
+  set tile_netlist $::env(TILE_NETLIST)
+  set tile_spef $::env(TILE_SPEF)
+} else {
+  foreach name {TOP_SIGNOFF TILE_SIGNOFF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+  }
+  set names {slow SS fast FF typical TT}
+  if {![dict exists $names $corner]} { fail "the sign-off has no parasitics for the $corner corner" }
+  set top_netlist $::env(TOP_SIGNOFF)/layout/final.v
+  set top_spef $::env(TOP_SIGNOFF)/parasitics/[dict get $names $corner].spef
+  set tile_netlist $::env(TILE_SIGNOFF)/layout/final.v
+  set tile_spef $::env(TILE_SIGNOFF)/parasitics/[dict get $names $corner].spef
+}
+foreach path [concat $::env(LIBS) $::env(SDC) $top_netlist $top_spef $tile_netlist $tile_spef] {
+  if {![file readable $path]} { fail "cannot read $path" }
+}
+
 say "flat_timing: $mode mode, $corner corner"
 say "parasitics [expr {$estimated ? "estimated" : "extracted"}]"
+say "top netlist $top_netlist, parasitics $top_spef"
+say "tile netlist $tile_netlist, parasitics $tile_spef"
 say "clocks [expr {$ideal ? "ideal" : "propagated"}]"
 if {$estimated} {
   say "flat_timing: note: the parasitics are estimated from placement, so no slack here is a routed one"
@@ -50,17 +76,17 @@ foreach lib $::env(LIBS) {
 }
 
 # link both levels
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
+read_verilog $tile_netlist
+read_verilog $top_netlist
 if {![link_design ness_tf -no_black_boxes]} { fail "the netlists use cells that no library has" }
 set tiles [get_cells -quiet -filter "ref_name == tf_tile" *]
 if {[llength $tiles] != 8} { fail "[llength $tiles] tile instances linked, 8 expected" }
 say "flat_timing: linked [llength [get_cells -hierarchical *]] instances, 8 of them tiles"
 
 # read the parasitics, the tile's once for each instance
-read_spef $::env(TOP_SPEF)
+read_spef $top_spef
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  read_spef -path [get_full_name $tile] $tile_spef
 }
 
 # find loaded nets without parasitics
@@ -98,6 +124,23 @@ if {!$ideal} {
 read_sdc $::env(SDC)
 if {!$ideal} {
   set_propagated_clock [all_clocks]
+}
+
+# Leave the port paths to the sign-off of the top. Its port budgets count
+# from the mean clock arrival of the top's own registers, where here the
+# tiles' registers count too, and this timer takes a reference pin's clock
+# arrival from the other side of the derates (run record 014).
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+say "flat_timing: note: paths from and to the top's ports are not timed here"
+
+# Read the parasitics again, as the sign-off does, since the port budgets
+# leave the timer with the nets that it reduced before.
+if {!$estimated} {
+  read_spef $top_spef
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+  }
 }
 
 # report the totals

@@ -116,6 +116,7 @@ override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLE
 
 # final report, with resistance on the supply layers
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final_report.tcl
+export FINAL_TIMING_MODES = func shift
 
 # layout, with the routed tile's own
 export ADDITIONAL_GDS   = $(WORK_HOME)/../tf_tile/results/asap7/tf_tile/base/6_final.gds
