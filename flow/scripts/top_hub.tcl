@@ -44,13 +44,16 @@ foreach inst $hub {
 }
 puts [format "hub: %d registers in %.1f um of the spine's south end" [llength $hub] [expr {$height / double($dbu)}]]
 
-# Keep cells out of the strips, 2.16 um to either side, below the corners
-# where the row-0 tiles meet the spine. Global routing found its tightest
-# area there (117 to 120% of what detailed routing can fill), where the output
-# links' registers crowd the nets into the tiles' spine edges, and detailed
-# routing left 34 violations in it on one layout.
+# Keep global placement out of the strips, 2.16 um to either side, below the
+# corners where the row-0 tiles meet the spine. Global routing found its
+# tightest area there (117 to 120% of what detailed routing can fill), where
+# the output links' registers crowd the nets into the tiles' spine edges, and
+# detailed routing left 34 violations in it on one layout. The blockages are
+# soft, since the rows' end caps beside the tiles' halos lie in them.
 set corner_half [expr {round(2.16 * $dbu)}]
 set tile_row [expr {[$core yMin] + round($::env(SOUTH_CHANNEL) * $dbu)}]
 foreach x [list $spine_west $spine_east] {
-  odb::dbBlockage_create $block [expr {$x - $corner_half}] [$core yMin] [expr {$x + $corner_half}] $tile_row
+  set blockage [odb::dbBlockage_create $block [expr {$x - $corner_half}] [$core yMin] \
+    [expr {$x + $corner_half}] $tile_row]
+  $blockage setSoft
 }
