@@ -453,34 +453,38 @@ routing, because the layer ranges of placement do not stay with the database.
 
 Global routing repairs setup and hold on its own routes. ``route_gate.tcl``
 then stops the level before detailed routing when setup on the global routes
-misses by more than the level's limit (20 ps for the tile, 50 ps for the top),
-and the global router stops on any overflow that it cannot place on free
-tracks. Detailed routing ends after at most 30 iterations, and the level stops
-when it leaves a violation. Fill takes filler cells alone, of every threshold,
-since the platform's decap cells, placed after routing, can break the spacing
-to wires.
+misses by more than 20 ps, and the global router stops on any overflow that
+it cannot place on free tracks. Detailed routing ends after at most 30
+iterations, and the level stops when it leaves a violation. Fill takes filler
+cells alone, of every threshold, since the platform's decap cells, placed
+after routing, can break the spacing to wires.
 
 The top routes without overflow and with no violation left. Detailed routing
 cleared the wrap's M7 shorts in its third iteration, once the tile's north and
-south pins stood 0.384 um apart (see `Tile pins`_). The top's limit is wider
-because the top M7 straps (a VDD and VSS pair 1.216 um wide every 10.8 um) lie
-over about one pin in eight. The wrap nets of those pins step aside in the
-channels, and global routing reads them 25 to 45 ps short, while after
-detailed routing and extraction they meet.
+south pins stood 0.384 um apart (see `Tile pins`_). The global router's
+tightest area was the hub's south-east corner, below the corner where tile 1
+meets the spine (117 to 120% of what detailed routing can fill), and one
+layout left 34 violations there (run record 012). ``top_hub.tcl`` keeps global
+placement out of strips 4.32 um wide below both such corners, and the tightest
+area then read 104%.
 
-The top's ``eco`` stage (``flow/scripts/eco.tcl``, ``make eco-top``) can then
-repair what detailed routing left. It runs ahead of the final stage only with
-``TOP_ECO=1``: on the layout of 82e588d it closed setup and hold, but on the
-next one its detailed routing left 49 violations after 16 minutes, at the
-diagonal wrap ends and the hub's ports in the south strip (run record 011). It reads the routed database, extracts
-it, writes the parasitics and reads them back (extraction annotates no corner
-of its own session), and repairs setup with 10 ps and hold with 15 ps of
-margin on incremental global routes, because the sign-off's extraction read
-long wires 10 to 15% slower than the flow's. It then takes out the wires of
-every net with a new, moved or resized cell or a changed connection, routes
-them again, and stops the level on any violation, like the route stage. The
-final stage starts from its result. The wrap nets stay as they are, since
-they are marked do-not-touch.
+The top's ``eco`` stage (``flow/scripts/eco.tcl``) runs in every build,
+between the route and final stages. It extracts the routed top with the open
+extractor that the sign-off runs, selects the endpoints under 10 ps of setup
+or 15 ps of hold at either corner, puts a delay buffer ahead of each hold pin
+and sizes cells on setup paths, legalizes them with every other cell locked,
+and routes again only the nets that it touched. It stops the level on any
+router violation, and with nothing to repair it passes the database through
+(run record 015).
+
+The final report times the routed top in the open tools (``6_final_timing.rpt``
+and one paths report for each mode and corner), on the open extractor's
+parasitics and with the committed constraints on the built tree. The router's
+own extraction read the M7 clock trunk 28 ps faster than the sign-off's, and
+its timer counts the output budgets from the early clock arrival at the
+reference register, so its figures in ``6_finish.rpt`` stood up to 60 ps from
+the sign-off's (run record 014). Flat timing reads the sign-off's netlists
+and parasitics of both levels for the same reason.
 
 The platform leaves M8 and M9 without resistance, which stops the drop
 analysis of the top's final report. ``top_final_report.tcl`` gives them the
@@ -499,7 +503,11 @@ these views alone.
 Each level's GDS is streamed from ``6_final.def`` with the platform's layer
 map, with the cells kept as instances. The top takes the tile's
 ``6_final.gds`` in as it stands, and its eight instances all refer to that one
-cell. ``scripts/layout_images.sh`` (``make images``) draws both levels from
+cell. The top's merge (``scripts/gds_merge.py``) fills each cell from the first
+file that defines it, since the tile's GDS carries its own copies of the
+standard cells and vias under the library's names, and the stock merge wrote
+their shapes twice. ``scripts/gds_duplicates.py`` then stops the stage on any
+coincident shape beyond those of the library's own cells. ``scripts/layout_images.sh`` (``make images``) draws both levels from
 their DEF into ``doc/images``.
 
 Scan
