@@ -207,9 +207,11 @@ include flow/handoff.mk
 
 # Whole sign-off: both levels to GDS, the sign-off command on each level, and
 # the project's own checks. The tile's sign-off runs beside the top's flow.
+# SIGNOFF_FLAGS=--release holds both levels to the release bars.
 # Each step runs even when an earlier one fails, and the target fails if any
 # did.
 SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-tile signoff-top
 signoff:
@@ -226,7 +228,7 @@ signoff:
 signoff-levels: signoff-tile signoff-top
 
 signoff-tile: gds-tile views-tile
-	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log
+	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log
 
 signoff-top: gds-top
-	signoff run signoff/ness_tf.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff_ness_tf.log
+	signoff run signoff/ness_tf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ness_tf.log
