@@ -351,3 +351,43 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - d14a4fb
+   * - 012
+     - top
+     - route, new grid, 34 violations at the hub's corner
+     - +37.1 (global route)
+     - n/a
+     - n/a
+     - 0
+     - 34, stopped
+     - 160,942
+     - 4764b99 +
+   * - 014
+     - top
+     - final report in the open tools (copy of d14a4fb)
+     - +53.9
+     - 0
+     - +9.4
+     - n/a
+     - n/a
+     - n/a
+     - d14a4fb
+   * - 014
+     - both, flat
+     - flat timing on the sign-off's parasitics (copy)
+     - n/a
+     - n/a
+     - +9.3
+     - n/a
+     - n/a
+     - n/a
+     - d14a4fb
+   * - 015
+     - top
+     - ECO on a copy, 44 buffers, sign-off slack group
+     - +53.9
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - n/a
+     - d14a4fb
