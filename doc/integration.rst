@@ -165,23 +165,29 @@ hit buffer, so the SRAM part is an *(estimate)*.
 Supply bumps
 ------------
 
-*This section holds the current plan from "Ness-TF implementation, Power
-grid". Its figures will be replaced.*
+The block is fed from the package through bumps on its M9 supply straps
+(2.0 um wide, a VDD and VSS pair every 10.8 um, running north to south). The
+chip must provide the following bump plan over the block, as "Ness-TF
+implementation, Power grid" derives it:
 
-The top's drop is checked with feed points on its M9 straps that stand for
-the chip's bumps. The points are taken in a grid of 43.2 um (four times the
-M9 pitch) with the two nets interleaved: every fourth VDD strap and every
-fourth VSS strap carries a point every 43.2 um, the VSS points on straps
-18.6 um to the side of and 21.6 um higher than the VDD points.
+==========================  ==========================================
+Item                        Requirement
+==========================  ==========================================
+rows                        21.6 um apart, VDD and VSS rows in turn
+pitch in a row              43.2 um, every fourth M9 strap of the net
+offset of the VSS rows      18.6 um east of the VDD bumps
+nearest bumps               28.5 um (a VDD and a VSS bump)
+pad                         11 um, centred on an M9 strap of its net
+VDD bumps                   112, at x = 8.296 + 43.2 k, y = 21.6 + 43.2 j
+VSS bumps                   91, at x = 26.896 + 43.2 k, y = 43.2 + 43.2 j
+==========================  ==========================================
 
-===========  ======================  =========================  ======
-Net          Straps (x, um)          Points (y, um)             Count
-===========  ======================  =========================  ======
-``VDD``      8.296 + 43.2 k, k < 8   21.6 + 43.2 j, j < 14      112
-``VSS``      26.896 + 43.2 k, k < 7  43.2 + 43.2 j, j < 13      91
-===========  ======================  =========================  ======
-
-Connect your grid to the M9 straps at least this densely.
+Coordinates are in um from the block's origin. The sign-off feeds each pad at
+five points 2 um apart along the strap under it, and checks the static drop
+at the workload's power against 2.0% at the top. The tile has 1.0% of its own,
+so the specification's 3% a rail is shared between the two levels. A grid
+that feeds the block less densely than this plan must be checked again with
+the block's current.
 
 Tile placements
 ---------------
