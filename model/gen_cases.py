@@ -567,6 +567,15 @@ def overflow():
         words[0].extend(event[0])
         words[1].extend(event[1])
     case.traffic(*words)
+    # Tile 2 light among its five busy neighbours, one event per phase. It
+    # ends its passes long before they send their edges, so STATUS must show
+    # its idle bit low from the EOE until its last neighbour is done.
+    for number in range(3):
+        case.new_phase()
+        hits = [case.hit(0, case.rng.randint(16200, 24800), case.rng.randint(0, 20000)) for _ in range(8)]
+        for low, high in ((200, 15800), (25000, 31800), (32200, 47800)):
+            hits += [case.hit(0, case.rng.randint(low, high), case.rng.randint(0, 20000)) for _ in range(30)]
+        case.traffic(*case.event(0x0C00 + number, hits))
     case.new_phase()
     case.wait_idle()
     case.read_counters()

@@ -206,6 +206,7 @@ module ness_tf_tb;
   logic [47:0] link_queue [2][$];
   int link_accepted [2] = '{0, 0};
   int link_eoes [2] = '{0, 0};
+  longint last_take_cycle = 0;
   bit link_enable = 0;
   int gap_percent = 0;
 
@@ -214,6 +215,7 @@ module ness_tf_tb;
       if (hit_valid[link] && hit_ready[link] === 1'b1 && link_queue[link].size() != 0) begin
         void'(link_queue[link].pop_front());
         link_accepted[link]++;
+        last_take_cycle = cycle;
         if (hit_data[link][47])
           link_eoes[link]++;
       end
@@ -579,11 +581,39 @@ module ness_tf_tb;
   int status_reads = 0;
   int idle_reads = 0;
 
+  // A tile that STATUS shows idle has finished every event that it was
+  // given, so its bit must stay set until the links take another word. A
+  // hit reaches its tile 8 cycles after the link takes it, and waits longer
+  // only for a grant of a tile that is busy, so reads are judged from
+  // TAKE_SETTLE_CYCLES after the last word taken.
+  localparam int TAKE_SETTLE_CYCLES = 40;
+  bit [7:0] tile_seen_idle = '0;
+  int tile_idle_reads = 0;
+
+  function automatic void check_tile_idle(logic [31:0] status, longint read_start);
+    if (read_start < last_take_cycle + TAKE_SETTLE_CYCLES) begin
+      tile_seen_idle = '0;
+      return;
+    end
+    tile_idle_reads++;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (status[8 + tile] === 1'b1) begin
+        tile_seen_idle[tile] = 1'b1;
+      end else if (tile_seen_idle[tile]) begin
+        fail($sformatf("STATUS %h: tile %0d was idle and is busy again, with no hit word taken since cycle %0d",
+                       status, tile, last_take_cycle));
+        tile_seen_idle[tile] = 1'b0;
+      end
+    end
+  endfunction
+
   task automatic poll_status();
     logic [31:0] status;
     int closed;
+    longint read_start;
     while (waiting) begin
       closed = link_eoes[0] < link_eoes[1] ? link_eoes[0] : link_eoes[1];
+      read_start = cycle;
       ahb_read(STATUS_ADDRESS, status);
       status_reads++;
       if (status[0] === 1'b1) begin
@@ -592,6 +622,7 @@ module ness_tf_tb;
           fail($sformatf("STATUS %h shows IDLE with %0d events closed and %0d and %0d out", status, closed,
                          seen_events[0], seen_events[1]));
       end
+      check_tile_idle(status, read_start);
     end
   endtask
 
@@ -1052,7 +1083,8 @@ module ness_tf_tb;
         fail($sformatf("link %0d: %0d track words without their EOE word", link, got_tracks[link].size()));
     end
     if (status_reads != 0)
-      $display("[%0d] %0d STATUS reads during traffic, %0d of them IDLE", cycle, status_reads, idle_reads);
+      $display("[%0d] %0d STATUS reads during traffic, %0d of them IDLE, %0d judged for the tiles' idle bits", cycle,
+               status_reads, idle_reads, tile_idle_reads);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -432,6 +432,42 @@ module tf_tile_tb;
       fail($sformatf("%0d grants after reset, expected 2", grants_seen));
   endtask
 
+  // Cut an event of CUT_HITS hits with a one-cycle reset `delay` cycles
+  // after its EOE. The tile must drop the event, send no edge or word and
+  // report idle again, so the event is never counted as sent. With two hits
+  // the tile sends its edges 47 cycles after the EOE, and the last of the
+  // CUT_DELAYS resets acts in the cycle before.
+  localparam int CUT_HITS = 2;
+  localparam int CUT_DELAYS = 44;
+
+  task automatic cut_event(int delay);
+    while (grants == 0)
+      @(posedge clk);
+    grants--;
+    for (int hit = 0; hit < CUT_HITS; hit++) begin
+      @(negedge clk);
+      hin_valid = 1'b1;
+      hin_data = {1'b0, 3'(hit), 16'($urandom), 16'($urandom)};
+      words_sent++;
+      last_word_cycle = cycle;
+    end
+    @(negedge clk);
+    hin_data = {2'b10, 2'b00, 32'hC0DE_CC00 + 32'(delay)};
+    last_word_cycle = cycle;
+    @(negedge clk);
+    hin_valid = 1'b0;
+    repeat (delay) @(negedge clk);
+    words_sent = 0;
+    short_reset();
+    repeat (4) begin
+      if (cfg_idle === 1'b1)
+        break;
+      @(negedge clk);
+    end
+    if (cfg_idle !== 1'b1)
+      fail($sformatf("tile not idle after a reset %0d cycles after the EOE", delay));
+  endtask
+
   task automatic drain(int through);
     longint waited;
     waited = 0;
@@ -464,6 +500,11 @@ module tf_tile_tb;
     for (int index = 0; index < EVENTS / 2; index++)
       send_event(index);
     drain(EVENTS / 2);
+
+    // cut events in every cycle from the EOE to the edges
+    for (int delay = 0; delay < CUT_DELAYS; delay++)
+      cut_event(delay);
+    $display("[%0d] %0d events cut by a one-cycle reset", cycle, CUT_DELAYS);
 
     // reset again while idle, which clears the settings, and send the rest
     short_reset();
