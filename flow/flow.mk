@@ -29,6 +29,6 @@ do-gds-once:
 	   --def $(RESULTS_DIR)/6_final.def --tech $(OBJECTS_DIR)/klayout.lyt \
 	   $(if $(GDS_LAYER_MAP),--layer-map $(GDS_LAYER_MAP)) --out $(GDS_MERGED_FILE) $(GDS_FILES)) \
 	  2>&1 | tee $(abspath $(LOG_DIR)/6_1_merge.log)
-	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_duplicates.py $(GDS_MERGED_FILE) --reference $(GDS_FILES) \
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_duplicates.py $(GDS_MERGED_FILE) --reference $(GDS_FILES) --own $(DESIGN_NAME) \
 	  2>&1 | tee $(abspath $(LOG_DIR)/6_2_duplicates.log)
 	cp $(GDS_MERGED_FILE) $(GDS_FINAL_FILE)
