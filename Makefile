@@ -26,11 +26,11 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 # A stage runs again only when the hash of its inputs changes: its files, the
-# settings given on the command line (but the thread count and the build
-# folder) and the key of the stage before. The key file is rewritten only
+# settings given on the command line (but the thread count, the build folder
+# and the sign-off's own settings) and the key of the stage before. The key file is rewritten only
 # then, so make sees a new date only then.
 # $(1) level, $(2) stage, $(3) stage before, $(4) input files
-KEY_SETTINGS = $(filter-out NUM_CORES=% BUILD=%,$(MAKEOVERRIDES))
+KEY_SETTINGS = $(filter-out NUM_CORES=% BUILD=% SIGNOFF_%,$(MAKEOVERRIDES))
 
 define stage_key
 $(BUILD)/$(1)/$(2).key: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
