@@ -27,8 +27,8 @@ logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 # A stage runs again only when the hash of its inputs changes: its files, the
 # settings given on the command line (but the thread count, the build folder
-# and the sign-off's own settings) and the key of the stage before. The key file is rewritten only
-# then, so make sees a new date only then.
+# and the sign-off's own settings) and the key of the stage before. The key
+# file is rewritten only then, so make sees a new date only then.
 # $(1) level, $(2) stage, $(3) stage before, $(4) input files
 KEY_SETTINGS = $(filter-out NUM_CORES=% BUILD=% SIGNOFF_%,$(MAKEOVERRIDES))
 
