@@ -216,7 +216,9 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-levels signoff-tile signoff-top
 signoff:
 	@status=0; \
+	rm -f $(BUILD)/signoff_tf_tile.status; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-levels || status=1; \
+	test "$$(cat $(BUILD)/signoff_tf_tile.status 2>/dev/null)" = 0 || status=1; \
 	scripts/run_latency_bench.sh || status=1; \
 	scripts/check_reset_x.sh || status=1; \
 	scripts/scan_shift_sim.sh || status=1; \
@@ -227,8 +229,12 @@ signoff:
 
 signoff-levels: signoff-tile signoff-top
 
+# The top's sign-off reads the tile's report, for the tile's power among
+# others, so it waits for the tile's sign-off, which keeps its verdict in a
+# file and lets the top's go on.
 signoff-tile: gds-tile views-tile
-	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log
+	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log; \
+	  echo $$? > $(BUILD)/signoff_tf_tile.status
 
-signoff-top: gds-top
+signoff-top: gds-top signoff-tile
 	signoff run signoff/ness_tf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ness_tf.log
