@@ -240,12 +240,16 @@ plan through again, with the fixes above in place.
        488 ps from the clock pin, against about 510 ps of insertion,
        clock-to-Q and output buffer.
      - high
-     - Planned: the link port registers on an early branch near the clock
-       pin. Tried at 190 to 320 ps against a balanced insertion of about
-       670 ps, it left 340 to 470 ps of skew into the link receivers' logic
-       and failed setup and hold (runs/004). The budgets are met from the
-       registers' mean arrival, and the integration notes state the
-       insertion. A true early branch needs port registers with no logic
-       fan-in.
-     - top clock tree runs (runs/004)
-     - open
+     - The link port registers stay on the balanced tree, and the port
+       budgets count from the mean clock arrival at the block's registers,
+       which the sign-off's port-skew check holds them to. The chip's tree
+       balances the insertion that "Ness-TF integration notes, Port budgets
+       and clock insertion" states for each corner (655.1 ps slow, 513.9 ps
+       typical, 432.0 ps fast on the release layout). An early branch, tried
+       at 190 to 320 ps against a balanced insertion of about 670 ps, left
+       340 to 470 ps of skew into the link receivers' logic and failed setup
+       and hold (run record 004).
+     - the release run (run record 016): every port budget met at every
+       corner in both modes, the track outputs with 124.7 ps to spare at the
+       slow corner
+     - fixed

@@ -79,25 +79,28 @@ every port, shift mode                                      3.0 ns
 A budget means that an input must be stable that long after the clock edge
 reaches the block's registers, and that an output is valid that long before
 the next one. The block's clock tree takes time to get there from the pin.
-The sign-off's timing of the layout of d14a4fb gives this mean insertion
-delay:
+The sign-off's timing of the release layout (c224024, run record 016)
+gives this insertion delay, the clock arrival at the register that it takes
+as the mean of the block's registers:
 
 ========  ==============  ===============
 Corner    ``clk``         ``hclk``
 ========  ==============  ===============
-slow      644.0 ps        86.0 ps
-typical   504.9 ps        61.8 ps
-fast      424.7 ps        48.5 ps
+slow      655.1 ps        84.3 ps
+typical   513.9 ps        60.9 ps
+fast      432.0 ps        48.4 ps
 ========  ==============  ===============
 
 Your clock tree must balance this. Deliver ``clk`` to the block's pin that
 much earlier than to the registers that drive or take the hit and track
 links, or time the links with the block's timing view, which carries the
 insertion in its arcs. The same holds for ``hclk`` and the AHB-Lite
-registers. As "Ness-TF implementation, Clock trees" gives it, a track output
-leaves about 670 ps after the edge at the ``clk`` pin at the slow corner,
-against the 488 ps (941 - 28 - 425) that the budget leaves, so the links
-cannot be timed from the pin alone.
+registers. Counted so, the track outputs are valid 124.7 ps before their
+budget of 425 ps ends at the slow corner (``trk0_data[26]``), and every port
+meets its budget in both modes at every corner. Counted from the ``clk`` pin
+instead, a track output leaves about 670 ps after the edge at the slow
+corner, against the 488 ps (941 - 28 - 425) that the budget leaves, so the
+links cannot be timed from the pin alone.
 
 Resets
 ------
@@ -264,12 +267,12 @@ Every tile port is a register inside the tile, and the tile's constraints
 give the top 659 ps of each port path (70% of the period) and keep 254 ps.
 A path from one tile to another thus has 941 - 28 - 2 x 254 = 405 ps between
 the two tile pins. The table gives the worst routed slack through each group
-of tile pins at the top, on the layout of d14a4fb with the sign-off's
+of tile pins at the top, on the release layout (c224024) with the sign-off's
 parasitics, functional mode, setup at the slow corner and hold at the fast
 one. Each tile is timed by its timing view, so the tile's share of every path
 is an *(estimate)*. The figures come from ``scripts/port_budgets.tcl``, and at
-every endpoint checked they agree within 0.3 ps with the slack that the
-sign-off's timing of d14a4fb gives there.
+on d14a4fb they agreed within 0.3 ps at every endpoint checked with the
+slack that the sign-off's timing gave there.
 
 .. list-table::
    :header-rows: 1
@@ -285,67 +288,67 @@ sign-off's timing of d14a4fb gives there.
      - station merger output (``u_merge_*.hin_valid``, ``hin_data``) to the
        tile's input register (``u_hit_in``); the tile's ``u_hit_in.hin_grant``
        back to the station's ``grant``
-     - +398.7, row 3 merger to tile 7
-     - +13.5, row 1 merger to tile 2
+     - +398.1, tile 7 ``hin_grant`` to the row 3 station
+     - +15.5, row 1 merger to tile 3
    * - ``tout_``
      - 659 ps at the top
      - the tile's output queue (``u_track_out``) to the station's track merge
        queue (``u_track_*.g_queue[0]``); ``u_track_*.tile_credit`` back to
        the tile
-     - +199.7, tile 7 ``tout_valid`` to the row 3 queue count
-     - +17.3, row 1 ``tile_credit`` to tile 3
+     - +193.6, tile 7 ``tout_valid`` to the row 3 queue count
+     - +20.2, row 2 ``tile_credit`` to tile 4
    * - ``cfg_``
      - 659 ps at the top
      - the station's ``bus_out_*`` to the tile's ``u_tile_cfg`` port
        registers; the tile's ``cfg_ack``, ``cfg_rdata`` and ``cfg_idle`` back
        to the station's ``reply_out_*`` and idle registers
-     - +122.9, tile 7 ``cfg_ack`` to row 3 ``reply_out_rdata``
-     - +37.7, row 2 ``bus_out_valid`` to tile 4
+     - +176.0, tile 6 ``cfg_ack`` to row 3 ``reply_out_rdata``
+     - +46.9, row 0 ``bus_out_valid`` to tile 1
    * - ``xp_``
      - 405 ps pin to pin
      - the sender's transmit registers (``u_edge_xchg``) to the partner's
        receive registers; the receiver's ``rx_ack`` back
-     - +364.4, tile 2 to tile 3
-     - +65.8, tile 3 to tile 2
+     - +365.5, tile 4 to tile 5
+     - +67.0, tile 6 to tile 7
    * - ``xn_``, ``xs_``
      - 405 ps pin to pin
      - as ``xp_``, to the tile above or below, and across the wrap from row 3
        to row 0
-     - +155.1, tile 7 to tile 1 (wrap)
-     - +36.5, tile 3 to tile 5
+     - +167.7, tile 7 to tile 1 (wrap)
+     - +31.0, tile 6 to tile 4
    * - ``xdn_``, ``xds_``
      - 405 ps pin to pin
      - as ``xp_``, to the tile across the spine one row up or down, and
        across the diagonal wrap
-     - +107.7, tile 1 to tile 6 (wrap)
-     - +66.5, tile 3 to tile 4
+     - +104.1, tile 1 to tile 6 (wrap)
+     - +73.1, tile 3 to tile 4
    * - scan
      - 659 ps at the top
      - the last flop of a tile chain to the first flop of the next tile chain
        or of the spine segment (SI); ``scan_en`` and ``scan_mode`` are held
        low and carry no timed path
-     - +246.2, tile 5 to a row 1 station flop
-     - +39.8, tile 1 to a register file flop
+     - +335.0, tile 4 to a row 1 station flop
+     - +38.2, tile 5 to a row 3 merger flop
    * - reset
      - 659 ps at the top
      - the station's ``rst_n`` retiming register to the tile's reset
        register; ``tile_id`` is tied
-     - +386.1, row 2 to tile 5
-     - +77.2, row 3 to tile 6
+     - +433.9, row 3 to tile 7
+     - +71.4, row 0 to tile 1
    * - clock
      - balanced, see below
-     - ``clk`` reaches the tile pins at 443.9 to 526.8 ps (slow) and 303.3 to
-       359.2 ps (fast), earliest to latest over the eight tiles
+     - ``clk`` reaches the tile pins at 447.0 to 538.4 ps (slow) and 305.6 to
+       367.0 ps (fast), earliest to latest over the eight tiles
      - n/a
      - n/a
 
 The tile's own tree reaches its registers about 189 ps after its pin at the
 slow corner, as its timing view gives it, so the tiles' registers are
-clocked close to the top's mean arrival of 644.0 ps. The scan chains also run
+clocked close to the top's mean arrival of 655.1 ps. The scan chains also run
 from the top's ports into the tiles (``scan_in`` to the first tile chain).
 Those paths count against the top's 375 ps port budget and are not in the
-table; the worst is ``scan_in[27]`` to tile 6 at +75.8 ps (setup, slow) and
-``scan_in[1]`` to tile 0 at +22.0 ps (hold, fast).
+table; the worst is ``scan_in[18]`` to tile 4 at +40.4 ps (setup, slow) and
+``scan_in[4]`` to tile 1 at +24.0 ps (hold, fast).
 
 Open items
 ----------
