@@ -3,8 +3,8 @@ Ness-TF integration notes
 
 Ness-TF is delivered as one hard block, ``ness_tf``, in ASAP7. It holds eight
 placements of the hardened tile ``tf_tile`` around a vertical spine, and the
-routed block measures 328.32 x 599.94 um (the layout of commit d14a4fb, run
-record 011). You place it as a macro. Its function, ports and registers are
+routed block measures 328.32 x 599.94 um (the release layout of commit
+c224024, run record 016). You place it as a macro. Its function, ports and registers are
 specified in "Ness-TF interface", and the views that you receive (layout,
 abstract, timing views, netlists, parasitics and constraints) are described
 in "Ness-TF hand-off views".
@@ -18,7 +18,7 @@ Pins
 Every signal pin is on the south edge, within the spine, which spans x =
 139.968 to 188.352 um. The pins are 24 nm wide on M5 or 32 nm wide on M7, at
 y = 0. The groups run from west to east in the order below. The table was
-read from the routed DEF of d14a4fb with ``scripts/pin_map.py``.
+read from the routed DEF of the release layout with ``scripts/pin_map.py``.
 
 =================================================  =====  =====  ===================  ==========
 Ports                                              Pins   Edge   x (um)               Layers
@@ -27,8 +27,8 @@ Ports                                              Pins   Edge   x (um)         
 ``trk0_*``                                         66     south  146.124 to 149.676   M5 38, M7 28
 ``scan_en``, ``scan_in[32:0]``                     34     south  154.256 to 158.352   M5 19, M7 15
 ``clk``, ``rst_n``                                 2      south  158.604 to 158.608   M5 1, M7 1
-``hclk``, ``hresetn`` and the AHB-Lite slave       92     south  158.700 to 169.872   M5 52, M7 40
-``scan_mode``, ``scan_out[32:0]``                  34     south  169.932 to 174.096   M5 20, M7 14
+``hclk``, ``hresetn`` and the AHB-Lite slave       92     south  158.700 to 169.872   M5 53, M7 39
+``scan_mode``, ``scan_out[32:0]``                  34     south  169.932 to 174.096   M5 21, M7 13
 ``trk1_*``                                         66     south  178.576 to 182.160   M5 37, M7 29
 ``hit1_*``                                         50     south  182.220 to 184.908   M5 29, M7 21
 =================================================  =====  =====  ===================  ==========
@@ -140,9 +140,10 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The top grid uses
-M7 straps (0.544 um every 10.8 um), which land on the tiles' M6 supply pins,
-M8 straps (1.6 um every 21.6 um) and M9 straps (2.0 um every 10.8 um), which
-are the supply pins.
+M7 straps (0.544 um, a pair every 10.8 um over the whole block and every
+2.7 um over the tiles), which land on the tiles' M6 supply pins, M8 straps
+(1.6 um every 10.8 um) and M9 straps (2.0 um every 10.8 um), which are the
+supply pins.
 
 The static IR drop is limited to 3% of the supply per rail, split between
 the two levels because the tile's grid hangs from the top's M7 straps:
@@ -197,8 +198,8 @@ Tile placements
 
 The tile is one master, placed eight times, with column 0 of every tile
 facing the spine. Tile *k* has ``tile_id`` = *k* = {row, side}. The places
-are those of the routed DEF of d14a4fb, with the tile's outline 138.672 x
-137.97 um.
+are those of the routed DEF of the release layout, with the tile's outline
+138.672 x 137.97 um.
 
 ======  =====  =====  ===========  =================  ==========  ========
 Tile    Row    Side   Orientation  Origin (x, y, um)  Azimuth     IP bins
