@@ -645,8 +645,8 @@ Bus plan
 Widths count every wire of a bus, the ones running back included. No bus
 passes through a tile, so no tile carries feedthroughs in any placement. The
 table is written by ``scripts/bus_plan.py`` (``make bus-plan``) from the routed
-layouts of d14a4fb, the latency bench of a3acedc and flat timing of the same
-layouts; its cycle counts are clk cycles from the first register of a path to
+layouts, the latency bench and flat timing of the release run (c224024, run
+record 016); its cycle counts are clk cycles from the first register of a path to
 the last.
 
 .. list-table::
@@ -665,74 +665,74 @@ the last.
      - 40 per branch (36 word, 4 valid)
      - M1, M2, M3, M4, M5, M6, M7
      - 3: ``g_link.u_dispatch.send_data``, ``far_data``, ``u_merge_left.g_queue.slots``, on every path
-     - 1277, at most 11 in series
+     - 1208, at most 10 in series
      - none (no tile pin)
      - 8 (hit path, every tile)
-     - setup 172 ps (func, slow), hold 21 ps (func, fast)
+     - setup 73 ps (func, slow), hold 17 ps (func, fast)
    * - queue credits
      - 16 in all
      - M1, M2, M3, M4, M5, M6, M7
      - 3: ``link0_credit``, ``far_credit``, ``g_link.u_dispatch.credits``, on every path
-     - 85, at most 7 in series
+     - 71, at most 7 in series
      - none (no tile pin)
      - 2
-     - setup 303 ps (func, slow), hold 28 ps (func, fast)
+     - setup 390 ps (func, slow), hold 26 ps (func, fast)
    * - station to tile (``hin_``)
      - 38 per tile
      - M1, M2, M3, M4, M5, M6, M7
      - 1: ``u_merge_right.hin_data``, on every path
-     - 765, at most 11 in series
+     - 714, at most 11 in series
      - none
      - 8 (hit path, every tile)
-     - setup 398 ps (func, slow), hold 17 ps (func, fast)
+     - setup 400 ps (func, slow), hold 15 ps (func, fast)
    * - track chain, one per link
      - 66 per row (65 down, 1 up)
      - M1, M2, M3, M4, M5, M6, M7
      - 8: ``u_track_left.down_data`` x4, ``u_track_left.g_queue.g_used.slots`` x3, ``g_output.entry`` (row 0 2, row 1 4, row 2 6, row 3 8)
-     - 4019, at most 13 in series
+     - 3914, at most 14 in series
      - none (no tile pin)
      - 3 to 9
-     - setup 227 ps (func, slow), hold 11 ps (func, slow)
+     - setup 132 ps (func, slow), hold 22 ps (func, fast)
    * - tile to track chain (``tout_``)
      - 66 per tile
      - M1, M2, M3, M4, M5, M6, M7
      - 1: ``u_track_right.g_queue.g_used.slots``, on every path
-     - 1391, at most 6 in series
+     - 1218, at most 10 in series
      - none
      - 3 to 9
-     - setup 199 ps (func, slow), hold 19 ps (func, fast)
+     - setup 198 ps (func, slow), hold 21 ps (func, fast)
    * - configuration bus
      - 95 per row (49 up, 46 down)
      - M1, M2, M3, M4, M5, M6, M7
      - 5: ``u_cfg_master.wdata``, ``bus_out_wdata`` x4 (tile 0 2, tile 2 3, tile 4 4, tile 6 5)
-     - 1654, at most 11 in series
+     - 1616, at most 10 in series
      - none
      - 2 to 5
-     - setup 118 ps (func, slow), hold 38 ps (func, fast)
+     - setup 174 ps (func, slow), hold 37 ps (func, fast)
    * - partner exchange, one per tile row
      - 259 each way
      - M1, M2, M3, M4, M5, M6, M7
      - none in the top, on every path
-     - 1909, at most 3 in series
+     - 1914, at most 3 in series
      - none
      - 2 (every link)
-     - setup 366 ps (func, slow), hold 66 ps (func, fast)
+     - setup 369 ps (func, slow), hold 66 ps (func, fast)
    * - diagonal exchange, two per row boundary
      - 19 each way
      - M1, M2, M3, M4, M5, M6, M7
      - none in the top, on every path
-     - 310, at most 4 in series
+     - 301, at most 4 in series
      - none
      - 2 (every link)
-     - setup 313 ps (func, slow), hold 66 ps (func, fast)
+     - setup 343 ps (func, slow), hold 72 ps (func, fast)
    * - vertical exchange, one per channel and side
      - 131 each way
      - M1, M2, M3, M4, M5, M6, M7
      - none in the top, on every path
-     - 465, at most 1 in series
+     - 464, at most 1 in series
      - none
      - 2 (every link)
-     - setup 454 ps (func, slow), hold 36 ps (func, fast)
+     - setup 460 ps (func, slow), hold 30 ps (func, fast)
    * - azimuth wrap, one per column
      - 300 per column (262 vertical, 38 diagonal)
      - M1, M2, M3, M4, M5, M6, M7
@@ -740,7 +740,7 @@ the last.
      - 2476, at most 5 in series
      - none
      - 2 (every link)
-     - setup 152 ps (func, slow), hold 166 ps (func, fast)
+     - setup 109 ps (func, slow), hold 184 ps (func, fast)
 
 The wrap runs over each tile column on M7 and not as feedthroughs, so that
 the tile carries no idle logic in its end placements and the spine's M7
