@@ -9,8 +9,9 @@ specified in "Ness-TF interface", and the views that you receive (layout,
 abstract, timing views, netlists, parasitics and constraints) are described
 in "Ness-TF hand-off views".
 
-The block is not signed off yet. Every figure below names the run or commit
-that gave it, and the items still open are listed at the end.
+Every figure below names the run or commit that gave it, and the items
+still open are listed at the end. "Ness-TF release notes" give the sign-off
+verdict of each level.
 
 Pins
 ----
@@ -151,8 +152,8 @@ the two levels because the tile's grid hangs from the top's M7 straps:
 =========================================  =====  ===============================  ======================
 Level                                      Limit  Measured                         Run
 =========================================  =====  ===============================  ======================
-tile, from its M6 supply pins              1.0%   0.45% VDD, 0.37% VSS             sign-off of 1cffa88
-top, from the M9 feed points to the tiles  2.0%   3.48% VDD, 3.23% VSS (fails)     sign-off of d14a4fb
+tile, from its M6 supply pins              1.0%   0.42% VDD, 0.46% VSS             release run
+top, from the M9 feed points to the tiles  2.0%   1.44% VDD, 1.30% VSS             release run
 and the spine cells
 =========================================  =====  ===============================  ======================
 
@@ -160,9 +161,9 @@ The drop of your own grid up to the feed points comes on top and is yours to
 budget.
 
 Power at the workload (the sustained workload of the testbench, 65.7 us, in
-the sign-off of d14a4fb) is 271.5 mW. Of it, 265.2 mW are the eight tiles at
-the 33.1 mW that each tile's own sign-off gives (1cffa88), and 6.3 mW are the
-spine's cells, 2.8 mW of that in its clock tree. Each tile's figure holds
+the sign-off of the release layout) is 271.5 mW. Of it, 265.2 mW are the
+eight tiles at the 33.1 mW that each tile's own sign-off gives, and 6.3 mW
+are the spine's cells. Each tile's figure holds
 16 mW for its SRAMs, taken as 6 mW for each receptor SRAM and 2 mW for each
 hit buffer, so the SRAM part is an *(estimate)*.
 
@@ -221,14 +222,14 @@ Routing layers
 
 The block uses every layer from M1 to M9 over its whole area, so none of
 your signals can cross it. The figures are the signal wire lengths of the
-layout of d14a4fb, as its sign-off measured them.
+release layout, as its sign-off measured them.
 
 ======  ============================================================  ===============
 Layer   Use                                                           Signal wire
 ======  ============================================================  ===============
 M1      supply rails of the spine's cells, pins inside the cells      none
-M2-M6   signals of the spine and channels; closed inside the tiles    500,294 um
-M7      signals over the whole die (the wrap crosses the tiles),      413,979 um
+M2-M6   signals of the spine and channels; closed inside the tiles    486,733 um
+M7      signals over the whole die (the wrap crosses the tiles),      427,604 um
         supply straps
 M8, M9  supply only                                                   none
 ======  ============================================================  ===============
@@ -251,7 +252,7 @@ Ports                       Clock       Chain
 ==========================  ==========  ====================================================
 
 The ``clk`` chains hold 2,943 to 2,945 flops and chain 32 holds 102 (scan
-shift simulation of every chain on d14a4fb). Every flop is an SDFH, which has
+shift simulation of every chain in the release run). Every flop is an SDFH, which has
 only an inverted output, so each chain inverts at every flop. Shift both
 clocks at 10 ns (100 MHz) with ``scan_en`` and ``scan_mode`` high.
 
@@ -354,23 +355,17 @@ table; the worst is ``scan_in[18]`` to tile 4 at +40.4 ps (setup, slow) and
 Open items
 ----------
 
-These items of the last layout (d14a4fb) affect you. Each stands in the
-sign-off's pending list with its figure.
+These items of the release (run record 016) affect you.
 
-* The top's static IR drop is 3.48% (VDD) and 3.23% (VSS) against its 2.0%,
-  worst at the tiles' centres. The grid, and with it the supply bumps, will
-  change.
-* In the netlist of d14a4fb the 32 ``scan_out`` ports of the ``clk`` chains
-  have two drivers. The fix is committed (6d0df53) but not yet through a
-  whole sign-off run.
-* ``rst_n`` has no input buffer on that layout, since repair took it out. The
-  port buffers are kept from repair since 3d7a0e4, not yet through sign-off.
-* Flat timing of both levels misses hold by 15.9 ps at the slow corner in
-  both modes, on the scan input of a link register inside the hub.
 * The link port registers are on the balanced tree, not on an early branch,
   so you must balance the full insertion of `Port budgets and clock
   insertion`_.
-* The GDS holds the standard cells' shapes twice, coincident.
-* The workload run measures 499 routed hits per 1,000 cycles (d14a4fb), and
-  the goal is now at least 495. No sign-off run has been made against the
-  new goal yet.
+* The top's timing view cannot carry the bound on ``rst_n``, which ignores
+  the clock trees. Time ``rst_n`` against the block's constraints, not its
+  view (see "Ness-TF hand-off views").
+* The tile's views, on which the top is built and signed off, come from the
+  router's extraction, and differ from the hand-off views of the tile by up
+  to 6.3 ps on data arcs at the slow corner.
+* The static drop is checked with the sign-off taking each tile's current in
+  at the middle of its M6 pins. A feed grid less dense than the bump plan of
+  `Supply bumps`_ must be checked again.
