@@ -391,3 +391,33 @@ design area that the flow reports (with the macros).
      - 0
      - n/a
      - d14a4fb
+   * - 016
+     - tile
+     - release run, sign-off PASS (release bars)
+     - +7.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,133
+     - c224024
+   * - 016
+     - top
+     - release run, sign-off FAIL (levels, record: started before the tile's report)
+     - +35.1
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 196,972 (die)
+     - c224024
+   * - 016
+     - both, flat
+     - flat timing, release layouts
+     - +38.3
+     - 0
+     - +12.8
+     - n/a
+     - n/a
+     - n/a
+     - c224024
