@@ -34,6 +34,8 @@ describe how the design is built, checked and handed over.
    * - `Ness-TF hand-off views`_
      - the views that ``make handoff`` writes for each level, and how each
        was checked
+   * - `Ness-TF release notes`_
+     - what release 1.0 holds, the verdict of each level and the open items
 
 .. _Ness-TF plan: plan.html
 .. _Ness-TF interface: interface.html
@@ -42,3 +44,4 @@ describe how the design is built, checked and handed over.
 .. _Ness-TF design review: design_review.html
 .. _Ness-TF integration notes: integration.html
 .. _Ness-TF hand-off views: handoff.html
+.. _Ness-TF release notes: release.html
