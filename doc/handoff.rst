@@ -8,9 +8,11 @@ integration notes"). You receive the views of both levels: those of
 ``tf_tile`` to time paths through both levels. One make target writes them
 from the routed layouts. None of them is kept in the repository.
 
-The figures in this guide come from the layouts of commit d14a4fb, the tile's
-and the top's last complete layout. They will be replaced by those of the
-final layout once it exists.
+The figures in this guide come from the release run of commit c224024 (run
+record 016), whose views were written by ``make handoff-views NUM_CORES=2``
+in a clean clone. That run's tile is byte for byte the tile of commit
+d14a4fb. A few figures were measured on the layouts of d14a4fb only, and
+they are marked as such.
 
 Writing the views
 -----------------
@@ -36,8 +38,10 @@ Every step is a session of its own with ``NUM_CORES`` threads, and each
 prints one line as it starts. Its log, and the checks' reports, are kept in
 ``$(BUILD)/handoff/work/LEVEL/``. A session that fails prints the end of
 its log and stops the target. The checks run to the end and fail the target
-if any of them failed. On the layouts of d14a4fb, ``make handoff-views`` took
-7 minutes with ``NUM_CORES=2``, checks included.
+if any of them failed. On the release layout, ``make handoff-views`` took
+6 minutes 50 seconds with ``NUM_CORES=2``, checks included. It wrote every
+view and then ended with an error, because the top's timing view check
+failed (see `Open items`_).
 
 Files
 -----
@@ -78,8 +82,8 @@ The views are written to ``$(BUILD)/handoff/tf_tile/`` and
 
 The scripts are ``flow/handoff.mk`` and, in ``flow/scripts``,
 ``handoff_extract.tcl``, ``handoff_views.tcl`` and ``handoff_sdc.tcl``. On
-d14a4fb the tile's files take 305 MB and the top's 525 MB, most of it the
-layouts and the parasitics.
+the release layout the tile's files take 305 MB and the top's 535 MB, most
+of it the layouts and the parasitics.
 
 Corners
 -------
@@ -126,22 +130,29 @@ cell, and the check below times the model under the block's own derates of
 Note these limits of the models:
 
 * The tool leaves exceptions with ``-to`` or ``-through`` out of a model
-  (warning LPN-0006, at the top). The check below finds no judged port whose
-  timing this changes.
+  (warning LPN-0006, at the top). On d14a4fb the check below found no judged
+  port whose timing this changes. On the release layout the check fails at
+  ``trk0_ready`` (see `Open items`_), and its reports do not name a cause.
 * No arc can hold a bound that ignores the clock trees
   (``set_max_delay -ignore_clock_latency``). The top bounds ``rst_n`` to 941
   ps in this way, and its view lets ``rst_n`` arrive later than that bound
-  by the clock arrival at the registers that take it (59.6 ps at the slow
-  corner, 44.6 ps at typical, 35.8 ps at fast). Time ``rst_n`` against the
-  bound of the constraints, not against the view.
-* The scan controls have arcs with the flow's budget of ten cycles. Sign-off
-  holds them by case analysis in both modes, and so should you.
+  by about the clock arrival at the registers that take it. On the release
+  layout the check below reports it 65.09 ps later at the slow corner, 49.08
+  ps at typical and 40.13 ps at fast. Time ``rst_n`` against the bound of
+  the constraints, not against the view.
+* The scan controls have arcs with the flow's budget of ten cycles. At the
+  top their bounds into ``hclk`` ignore the clock trees as well, and the
+  view lets them arrive later by much the same amounts as ``rst_n`` (see the
+  ports not judged under `Checks`_). Sign-off holds them by case analysis in
+  both modes, and so should you.
 
 The tile's hand-off views are written from the parasitics below, while the
 tile's views in ``$(BUILD)/tf_tile/views``, which the top was built and
-signed off with, come from the place and route tool's own extraction. At the
-slow corner their arcs at the smallest slew and load differ by up to 6.3 ps
-(5.1 ps on clock-to-output), and by 31 ps on the setup of ``scan_en``.
+signed off with, come from the place and route tool's own extraction. On
+d14a4fb, whose tile the release run repeats, their arcs at the slow corner
+at the smallest slew and load differ by up to 6.3 ps (5.1 ps on
+clock-to-output), and by 31 ps on the setup of ``scan_en``. The release
+run's files were not compared in this way.
 
 Parasitics
 ----------
@@ -156,10 +167,11 @@ for ASAP7 (slow with maximum RC and fast with minimum RC only where a kit has
 such rules).
 
 The place and route tool's own extraction, with the same rules, was not used.
-On the tile of d14a4fb it gives 8.6% more capacitance than sign-off's, and at
-the top it puts the mean clock arrival at the registers 26 ps earlier at the
-slow corner (617.8 against 644.0 ps). The top's hand-off SPEF of d14a4fb
-equals the one that sign-off extracted, apart from its header.
+It was compared with sign-off's on d14a4fb only. There it gave the tile 8.6%
+more capacitance than sign-off's, and at the top it put the mean clock
+arrival at the registers 26 ps earlier at the slow corner (617.8 against
+644.0 ps). The top's hand-off SPEF of d14a4fb equals the one that sign-off
+extracted, apart from its header.
 
 Constraints
 -----------
@@ -193,10 +205,10 @@ output ``-min``  budget less the late arrival at the fast corner
 ===============  ======================================================
 
 For example, the top's hit inputs have ``set_input_delay {*}$core -max 375``
-in ``constraints/ness_tf/func.sdc`` and ``set_input_delay 1062.96 ...
+in ``constraints/ness_tf/func.sdc`` and ``set_input_delay 1070.62 ...
 -max`` in ``ness_tf_func.sdc``. The head of each file lists its reference
-registers and their arrivals. Those of d14a4fb, in ps, are the same in both
-modes:
+registers and their arrivals. Those of the release layout, in ps, are the
+same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -223,40 +235,41 @@ modes:
    * - ness_tf
      - slow
      - clk
-     - ``u_cfg_master.g_window[56].value[2]$_SDFF_PP0_/CLK``
-     - 601.69
-     - 687.96
+     - ``g_output[0].entry[1][6]$_DFFE_PP_/CLK``
+     - 614.65
+     - 695.62
    * - ness_tf
      - fast
      - clk
-     - ``u_cfg_master.g_window[59].value[23]$_SDFF_PP1_/CLK``
-     - 397.23
-     - 452.13
+     - ``u_cfg_master.g_window[4].value[3]$_SDFF_PP0_/CLK``
+     - 404.18
+     - 459.88
    * - ness_tf
      - slow
      - hclk
-     - ``u_cfg_cdc.held_wdata[19]$_DFFE_PP_/CLK``
-     - 79.47
-     - 92.42
+     - ``u_ahb_slave.hrdata[6]$_DFFE_PP_/CLK``
+     - 77.81
+     - 90.72
    * - ness_tf
      - fast
      - hclk
-     - ``u_cfg_cdc.held_wdata[19]$_DFFE_PP_/CLK``
-     - 44.88
-     - 51.84
+     - ``u_ahb_slave.hrdata[20]$_DFFE_PP_/CLK``
+     - 44.89
+     - 51.97
 
-At the top these are the registers that sign-off's timing of d14a4fb names.
+They are the registers that ``at_mean_arrival`` picks on the release layout.
+The tile's are the same as on d14a4fb.
 
 The hand-off file therefore times setup at the slow corner and hold at the
 fast corner as ``constraints/`` does, with one difference. A port path there
 earns credit for the clock path that its register shares with the reference
 register, which a number cannot carry, so its slack under the hand-off file
-is lower by that credit (up to 15.0 ps at the tile and 12.2 ps at the top on
-d14a4fb). Setup at the fast or typical corner, and hold at the slow or
+is lower by that credit. On the release layout this is up to 14.95 ps at the
+tile and 80.97 ps at the top (see `Checks`_). Setup at the fast or typical corner, and hold at the slow or
 typical corner, are timed against the slow corner's arrival in ``-max``
 delays and the fast corner's in ``-min`` delays. There the budgets are off by
 the difference between the corners' arrivals, which at the top's ``clk`` is
-200 to 240 ps.
+210 to 236 ps.
 
 Checks
 ------
@@ -305,24 +318,63 @@ not judged.
      - -0.41
    * - ness_tf
      - slow
-     - -0.72
+     - +2.82
      - -0.01
-     - +0.92
-     - -0.91
+     - +4.34
+     - -4.19
    * - ness_tf
      - fast
-     - -0.37
-     - +0.01
-     - +0.66
-     - -0.53
+     - +6.17, fails
+     - -0.00
+     - +0.33
+     - -0.54
    * - ness_tf
      - typical
-     - -0.57
-     - +0.00
-     - +1.11
-     - -0.66
+     - +7.33, fails
+     - +0.01
+     - +0.76
+     - -0.71
 
-The tile has 654 judged inputs and 667 outputs, the top 189 and 199.
+The tile has 654 judged inputs and 667 outputs, the top 189 and 199. On the
+release layout the tile passed at every corner. The top passed at the slow
+corner, where its largest figures were +2.82 ps at ``trk1_ready`` and +4.34
+ps at ``trk0_data[12]``, and failed at the fast and typical corners on the
+latest arrival of ``trk0_ready`` (see `Open items`_). A positive difference
+on an input means that the view lets the input arrive later than the routed
+block allows.
+
+The ports that are not judged were reported as follows on the release
+layout. Where their earliest arrivals were timed, they agreed to 0.01 ps.
+
+.. list-table:: Latest input arrival of the ports not judged, view less routed block, ps
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Level
+     - Port
+     - Slow
+     - Typical
+     - Fast
+   * - tf_tile
+     - ``scan_en``
+     - +0.00
+     - +0.00
+     - -0.00
+   * - ness_tf
+     - ``rst_n``
+     - +65.09
+     - +49.08
+     - +40.13
+   * - ness_tf
+     - ``scan_en``
+     - +63.84
+     - +48.32
+     - +39.66
+   * - ness_tf
+     - ``scan_mode``
+     - +64.29
+     - +48.53
+     - +39.70
 
 The constraint check, ``scripts/handoff_sdc_check.tcl``, times the routed
 block in each mode twice, once under ``constraints/`` as sign-off reads them
@@ -330,30 +382,43 @@ and once under the hand-off file, for setup at the slow corner and for hold
 at the fast one. It takes the worst slack of the block and of every port
 without the credit for shared clock paths, which the hand-off file cannot
 give, and fails when a figure differs by more than 0.1 ps. It also reports
-the credit that the hand-off file gives up. On d14a4fb every figure agreed to
-0.01 ps.
+the credit that the hand-off file gives up. On the release layout all eight
+checks passed, and no figure differed by more than 0.005 ps. Each check
+compared 1,322 figures at the tile, and 390 (slow) or 389 (fast) at the top,
+the block's own worst slack included.
 
-==========  ==============  ====================  ================================
-Level       Check           Worst slack, ps       Credit given up, largest
-==========  ==============  ====================  ================================
-tf_tile     setup, slow     6.55                  15.0 ps (``scan_out[5]``)
-tf_tile     hold, fast      9.19                  8.4 ps (``scan_out[1]``)
-ness_tf     setup, slow     17.92                 12.2 ps (``hrdata[13]``)
-ness_tf     hold, fast      10.24                 6.3 ps (``scan_out[32]``)
-==========  ==============  ====================  ================================
+==========  =====  ============  ===============  ===================================
+Level       Mode   Check         Worst slack, ps  Credit given up, largest
+==========  =====  ============  ===============  ===================================
+tf_tile     func   setup, slow   6.55             14.95 ps (``scan_out[5]``)
+tf_tile     func   hold, fast    9.19             8.40 ps (``scan_out[1]``)
+tf_tile     shift  setup, slow   2724.55          14.95 ps (``scan_out[5]``)
+tf_tile     shift  hold, fast    9.19             8.40 ps (``scan_out[1]``)
+ness_tf     func   setup, slow   35.05            80.97 ps (``trk0_data[6]``)
+ness_tf     func   hold, fast    4.11             7.08 ps (``hrdata[20]``)
+ness_tf     shift  setup, slow   563.95           80.97 ps (``trk0_data[6]``)
+ness_tf     shift  hold, fast    4.11             7.08 ps (``hrdata[20]``)
+==========  =====  ============  ===============  ===================================
 
-The slacks are those of the functional mode under ``constraints/``, with the
-credit, in the place and route tool's timer. In shift mode the figures given
-up are the same. Note that sign-off's own timing of d14a4fb reports a worst
-setup slack of 53.9 ps at the top's slow corner, so the two timers do not
-agree on the block's worst path, and this guide does not settle which is
-right.
+The slacks are those of the block under ``constraints/``, with the credit, in
+the place and route tool's timer. Under the hand-off file, with the credit
+that it can give, the top's worst hold slack at the fast corner is 0.79 ps
+in both modes, and the tile's 9.20 ps. The setup slacks are the same under
+both files.
 
-Each check was seen to fail on a changed input. With 20 ps added to the late
-rise table of ``cfg_ack`` in a copy of ``tf_tile_slow.lib``, the timing view
-check reported +21.18 ps at ``cfg_ack`` and failed. With 2 ps added to the
-``-max`` delay of the tile's inputs in a copy of ``tf_tile_func.sdc``, the
-constraint check reported -2.00 ps on the inputs and failed.
+The two timers do not always agree on the block's worst path. On d14a4fb,
+sign-off's own timing reported a worst setup slack of 53.9 ps at the top's
+slow corner, where this check reported 17.92 ps. On the release layout the
+final report of run record 016 reads 35.12 ps for setup at the slow corner
+and 14.94 ps for hold at the fast corner, against 35.05 and 4.11 ps here.
+This guide does not settle which is right.
+
+Each check was seen to fail on a changed input, on d14a4fb. With 20 ps added
+to the late rise table of ``cfg_ack`` in a copy of ``tf_tile_slow.lib``, the
+timing view check reported +21.18 ps at ``cfg_ack`` and failed. With 2 ps
+added to the ``-max`` delay of the tile's inputs in a copy of
+``tf_tile_func.sdc``, the constraint check reported -2.00 ps on the inputs
+and failed.
 
 Not checked
 -----------
@@ -365,5 +430,20 @@ Not checked
   abstract has not been checked against its layout.
 * The constraint files at the typical corner, and at the corners named above
   where they are not exact, were not compared with ``constraints/``.
-* The top's views come from the layout of d14a4fb, which still has open
-  sign-off items ("Ness-TF integration notes, Open items").
+* The comparisons of the tile's two sets of views and of the two
+  extractions were made on d14a4fb and not repeated on the release layout.
+
+Open items
+----------
+
+* The timing view check of ``ness_tf`` fails on the release layout at the
+  fast and typical corners. The latest arrival that the view allows at
+  ``trk0_ready`` differs from the routed block's by +6.17 ps (fast) and +7.33
+  ps (typical), against the bound of 5 ps, so the view lets ``trk0_ready``
+  arrive that much later than the block allows. At the slow corner the check
+  passes, with +2.82 ps at ``trk1_ready`` on the inputs and +4.34 ps at
+  ``trk0_data[12]`` on the outputs. ``make handoff`` therefore ends with an
+  error on the release layout after writing every view. The reports do not
+  show the cause, and the views have not been corrected.
+* The release layout still has open sign-off items ("Ness-TF integration
+  notes, Open items" and "Ness-TF release notes, Open items").
