@@ -6,10 +6,14 @@ build folder::
 
     make signoff NUM_CORES=8 SIGNOFF_TILE_JOBS=5 SIGNOFF_FLAGS=--release
 
-It built both levels from synthesis, ran the sign-off command on each with
-the release bars (no open item, the tile's extra bench not counted), and ran
-the project's own checks. It started at 04:38 and ended at 06:37 with exit 2, because the top's
-sign-off failed (see below).
+Earlier starts on 3cd3bd6, 983c57f and 599d631 were stopped within minutes
+to take in later fixes, and the start on 2e251d3 stopped at the top's GDS
+stage, whose duplicates check failed on 11 coincident M3 patches in the
+top's own wiring (reported and not judged since c224024). The run on c224024
+built both levels from synthesis, ran the sign-off command on each with the
+release bars (no open item, the tile's extra bench not counted), and ran the
+project's own checks. It started at 04:38 and ended at 06:37 with exit 2,
+because the top's sign-off failed (see below).
 
 Layout
 ------
@@ -20,8 +24,18 @@ tightest area 104% at the hub) and routed with no violation. The ECO selected
 44 endpoints under 15 ps of hold at the fast corner, left the one output port
 among them (``trk0_data[20]``) as it was, added 40 delay buffers, rerouted 80
 nets and ended with no router violation in 2 minutes 47 seconds. The GDS merge
-wrote each cell once (the duplicates check noted 11 coincident M3 patches in
-the top's own wiring). The final report, timed in the open tools, read the
+wrote each cell once::
+
+    gds_duplicates: 246 cells compared with their reference
+    gds_duplicates: note: cell ness_tf: 11 duplicate shapes in the DEF's own wiring
+    gds_duplicates: 260 cells, 1093451 shapes, 2459097 instances
+    gds_duplicates: 519 duplicate shapes as in the reference files
+    gds_duplicates: 0 cells with duplicates, 0 duplicate shapes, 0 duplicate instances
+
+The 519 are coincident shapes inside the library's own cells, as its GDS
+files have them. With the stock merge, the top of d14a4fb had 22,973
+coincident shapes more in 202 cells (the tile's copies of the standard cells
+and vias), and 1,082,313 shapes against 1,059,340 with the new merge. The final report, timed in the open tools, read the
 same worst slacks as the sign-off::
 
     mode     corner   setup_ws  setup_tns    hold_ws   hold_tns
@@ -53,7 +67,7 @@ sign-off only after the tile's (30760e7)::
     ir:   VDD 1.44%, VSS 1.30% (at most 2%); total power 271 mW
 
 At the time of writing it had passed every check that it had reached, and was
-in its DRC windows (78 of 396).
+in its DRC windows (118 of 396).
 
 The first run of the top, which counts for nothing else::
 
