@@ -11,21 +11,23 @@ the testbenches, the protocol models, and the documents.
 Verdicts
 --------
 
-Only the tile is signed off.
+Both levels are signed off.
 
 =========  ==================================================================
 Level      Verdict
 =========  ==================================================================
 tf_tile    SIGNOFF PASS with the release bars in the release run: 28 passed,
            not applicable lock, frozen, antenna, rebuilt, levels, faults
-ness_tf    not signed off: the release run's sign-off failed levels and record
-           (27 passed, DRC and LVS among them), since it started before the
-           tile's report existed; its run after the tile's passed every check
-           it reached, power and the static drop among them, and had not
-           ended (in DRC at the time of writing)
+ness_tf    SIGNOFF PASS with the release bars in the run of its sign-off that
+           followed the tile's, on the release run's layout: 29 passed, not
+           applicable lock, frozen, antenna, rebuilt, faults
 =========  ==================================================================
 
-The Makefile orders the two sign-offs since 30760e7.
+The release run's own sign-off of the top started while the tile's was
+still running. It passed 27 checks, DRC and LVS among them, and failed
+levels and record, because the tile's report did not exist yet and its power
+check counted each tile by its Liberty power alone (run record 016). The
+Makefile orders the two since 30760e7.
 
 Figures
 -------
@@ -69,10 +71,10 @@ finished, or take the Makefile of 30760e7, which orders them.
 Open items
 ----------
 
-* the top's release verdict: the run of its sign-off after the tile's had
-  not ended when this was written; in the release run its first sign-off
-  passed every check but levels and record, which failed because the tile's
-  report did not exist yet (run record 016)
+* the release run's own sign-off of the top started before the tile's
+  report existed and failed levels and record; the top's sign-off passed
+  when run again after the tile's, and the Makefile orders the two since
+  30760e7, which no whole ``make signoff`` has run yet
 * mutants: top survivors 95 (a lost reset of ``stage_valid`` in one tile,
   not visible at the top, where the core reset lasts 32 cycles) and 103
   (``sign_a`` loaded outside ``PREPARE``, argued equivalent), tile survivor

@@ -61,17 +61,19 @@ command and release bars, once the tile's report existed (``--out
 build/signoff/ness_tf_after_tile``), and the Makefile now starts the top's
 sign-off only after the tile's (30760e7)::
 
-    PASS  ... size, design, structure, bench, equiv, coverage, rtl, placement,
-          gatesim, crossings, parasitics, electrical, slack, corners, lvs, grid,
-          power, macros, mutants, exceptions, constrained, clocks, sdc, ir
-    ir:   VDD 1.44%, VSS 1.30% (at most 2%); total power 271 mW
+    PASS  ir           2 of 2 items passed, 2716 s
+    PASS  drc          3 of 3 items passed, 5867 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_routed_hits_per_kcycle=499 bench_cycles=69776 synth_cells=28294 die_area_um2=1.9697e+05 core_area_um2=1.9471e+05 cell_area_um2=7720.3 wire_length_um=9.1434e+05 power_mw=271.49 period_ns=0.941 setup_slack_ns=0.035116 hold_slack_ns=0.014939 timed_endpoints=51371 exceptions=14 excepted_endpoints=410 max_delays_ns=0.941
+    SIGNOFF PASS ness_tf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-At the time of writing it had passed every check that it had reached, and was
-in its DRC windows (118 of 396).
+Its drop was 1.44% on VDD and 1.30% on VSS (at most 2.0%), at a power of
+271.5 mW. It ran from 05:44 to 07:22 (98 minutes at 7 jobs).
 
-The first run of the top, which counts for nothing else::
+The release run's own sign-off of the top::
 
-    PASS  ... 27 checks, DRC and LVS among them
+    PASS  drc          3 of 3 items passed, 5438 s
     FAIL  levels       fail tf_tile: no run of its own has judged this GDS; see 'signoff help levels'
     FAIL  record       fail power_mw: 6.3274, recorded as 271.45 (within 5.43)
     figures: ... power_mw=6.3274 period_ns=0.941 setup_slack_ns=0.035116 hold_slack_ns=0.014939 timed_endpoints=51371

@@ -421,3 +421,13 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - c224024
+   * - 016
+     - top
+     - release sign-off after the tile's, PASS (release bars)
+     - +35.1
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 196,972 (die)
+     - c224024
