@@ -126,10 +126,13 @@ corners, so every SRAM path is an estimate.
 Layout targets
 --------------
 
-``make check-targets`` reads the latest DEF of each level (``6_final.def``,
-else ``3_place.def``) with the platform's LEF and the tile's abstract. Give
-``--stage place`` or ``--stage final`` to the script to pick one stage. It
-checks:
+``make check-targets`` reads the final DEF and netlist of each level with
+the platform's LEF and the tile's abstract, and the sign-off's netlists and
+parasitics of both levels for the clock figures
+(``scripts/clock_tree.tcl``, one session a level and corner). The folders
+can be pointed elsewhere with ``TILE_WORK``, ``TOP_WORK``, ``TILE_SIGNOFF``
+and ``TOP_SIGNOFF``. It writes ``build/own/targets/targets.txt``, which
+names every file that it read, and checks:
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +157,14 @@ checks:
    * - SLVT share
      - SLVT cells (``_SL``) of the tile times the number of tiles, plus the
        top's own, over all standard cells but fill, decap and tap cells, at
-       most 25%
+       most 25%, by count and by area
+   * - scan chains
+     - every chain of both levels traced from its port, every scan flop on a
+       chain, at most 3,000 flops a chain
+   * - clock skew and insertion
+     - figures without a target: skew and insertion of each level and flat,
+       at the slow and fast corners, and of the link port registers; they
+       fail only when they cannot be measured
 
 The routing layers are not checked here. Sign-off's routing check holds the
 tile to M6 and the top to M7, and ``make check-floorplan`` holds the placed
