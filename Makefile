@@ -107,7 +107,7 @@ $(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_laye
 $(eval $(call stage_key,ness_tf,route,grt,))
 # The timing ECO runs in every build, and passes the routed database through
 # when no endpoint is under its margins.
-$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_extract.tcl)))
+$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk $(addprefix flow/scripts/,eco.tcl extract_routed.tcl)))
 $(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key scripts/gds_merge.py scripts/gds_duplicates.py flow/flow.mk))
 

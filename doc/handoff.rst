@@ -81,7 +81,7 @@ The views are written to ``$(BUILD)/handoff/tf_tile/`` and
      - ``write_sdc`` and ``flow/scripts/handoff_sdc.tcl``
 
 The scripts are ``flow/handoff.mk`` and, in ``flow/scripts``,
-``handoff_extract.tcl``, ``handoff_views.tcl`` and ``handoff_sdc.tcl``. On
+``extract_routed.tcl``, ``handoff_views.tcl`` and ``handoff_sdc.tcl``. On
 the release layout the tile's files take 305 MB and the top's 535 MB, most
 of it the layouts and the parasitics.
 

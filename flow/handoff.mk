@@ -70,7 +70,7 @@ handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1); \
   cp $(call results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds || exit 1; \
   cp $(call results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v || exit 1; \
   $(call handoff_session,$(1)/extract,$(1) parasitics,$(call handoff_extract_settings,$(1)), \
-    $(HANDOFF_EXTRACT_CMD) flow/scripts/handoff_extract.tcl) \
+    $(HANDOFF_EXTRACT_CMD) flow/scripts/extract_routed.tcl) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1)/views_$(corner), \
     $(1) views of the $(corner) corner,$(call handoff_view_settings,$(1),$(corner)), \
     $(PNR_CMD) flow/scripts/handoff_views.tcl)) \

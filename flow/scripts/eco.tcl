@@ -13,12 +13,13 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 # Extract the layout as it stands, and give each corner the result.
 proc read_parasitics {name} {
   set def $::env(RESULTS_DIR)/$name.def
-  set spef $::env(RESULTS_DIR)/$name.spef
+  set spef $::env(RESULTS_DIR)/${name}_eco.spef
   file delete $spef
   write_def $def
   puts "eco: extracting $def"
-  exec env ECO_DEF=$def ECO_SPEF=$spef {*}$::env(ECO_EXTRACT_CMD) \
-    $::env(PROJECT_DIR)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+  exec env DESIGN=$name LEFS=$::env(ECO_LEFS) DEF=$def RULES=$::env(RCX_RULES) \
+    RC=$::env(PLATFORM_DIR)/setRC.tcl CORNERS=eco OUT=$::env(RESULTS_DIR) {*}$::env(ECO_EXTRACT_CMD) \
+    $::env(PROJECT_DIR)/flow/scripts/extract_routed.tcl >@ stdout 2>@ stderr
   file delete $def
   if {![file exists $spef]} {
     error "eco: the extraction wrote no $spef"

@@ -1,7 +1,7 @@
-# Hand-off parasitics of a routed level
+# Parasitics of a routed level
 
 proc fail {text} {
-  puts "handoff_extract: FAILED, $text"
+  puts "extract_routed: FAILED, $text"
   exit 1
 }
 
@@ -15,7 +15,7 @@ foreach path [concat $::env(LEFS) $::env(DEF) $::env(RULES) $::env(RC)] {
 set design $::env(DESIGN)
 set out $::env(OUT)
 file mkdir $out
-puts "handoff_extract: $design"
+puts "extract_routed: $design"
 
 # Read the routed layout
 foreach lef $::env(LEFS) {
@@ -37,7 +37,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {!$count} { fail "no via resistance in $::env(RC)" }
-puts "handoff_extract: $count cut layers given their resistance"
+puts "extract_routed: $count cut layers given their resistance"
 
 # Extract with the platform's rules
 define_process_corner -ext_model_index 0 X
@@ -49,5 +49,5 @@ extract_parasitics -ext_model_file $::env(RULES)
 foreach corner $::env(CORNERS) {
   set spef $out/${design}_$corner.spef
   write_spef $spef
-  puts "handoff_extract: wrote $spef"
+  puts "extract_routed: wrote $spef"
 }
