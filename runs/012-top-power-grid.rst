@@ -84,4 +84,13 @@ A second router call from its wires stayed at 34. The global router had
 named the same corner on d14a4fb (120%), whose routing happened to close.
 67 registers of the link 1 output stage and their muxes sat in a 10 by
 9 um box there. The hub now keeps cells out of strips 4.32 um wide under
-both corners where the row-0 tiles meet the spine (12cfb02).
+both corners where the row-0 tiles meet the spine. As hard blockages
+(12cfb02) they stopped detailed placement on the rows' end caps inside
+them::
+
+    [WARNING DPL-9532] 8 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_57_2_Left_1624. Make the blockage -soft, or leave these cells out of it.
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+As soft blockages (983c57f) global routing's tightest area fell to 104%
+(at the hub's west side, 149.3, 21.7 um), setup on the global routes read
++31.6 ps, and detailed routing ended with no violation.

@@ -115,6 +115,25 @@ Clock insertion, tile / top, clk            figure, no target         tile 240.4
                                                                       slow (mean 665.1), 500.1 ps fast (mean 437.6)
 ==========================================  ========================  ===============================================
 
+Hand-off views
+--------------
+
+``make handoff-views NUM_CORES=2`` ran in the same folder after the release
+run, in 6 minutes 50 seconds. It wrote every view of both levels, and its
+check of the top's Liberty view failed at two corners::
+
+    handoff_check: ness_tf, fast corner, bound 5 ps
+      input_max     189 ports, largest difference    +6.17 ps at trk0_ready: FAIL
+    handoff_check: FAILED, ness_tf at the fast corner
+    handoff_check: ness_tf, typical corner, bound 5 ps
+      input_max     189 ports, largest difference    +7.33 ps at trk0_ready: FAIL
+    handoff_check: FAILED, ness_tf at the typical corner
+
+At the slow corner it passed (+2.82 ps at ``trk1_ready``, outputs +4.34 ps),
+the tile's views passed at every corner, and the hand-off constraints agreed
+with the project's own at every level, mode and corner. The miss stands in
+the pending list; its cause was not looked into.
+
 Not checked
 -----------
 

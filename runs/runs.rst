@@ -431,3 +431,53 @@ design area that the flow reports (with the macros).
      - 0
      - 196,972 (die)
      - c224024
+   * - 012
+     - top
+     - IR steps on the routed top with new grids (copies)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d14a4fb +
+   * - 012
+     - top
+     - place, hard blockages below the tile corners, DPL-0033
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12cfb02 +
+   * - 012
+     - top
+     - route, soft blockages below the tile corners
+     - +31.6 (global route)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 983c57f +
+   * - 016
+     - top
+     - release start, stopped at the GDS duplicates check (11 patches)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 2e251d3
+   * - 016
+     - both
+     - hand-off views, Liberty check of the top FAIL (fast, typical)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - c224024
