@@ -132,7 +132,11 @@ Note these limits of the models:
 * The tool leaves exceptions with ``-to`` or ``-through`` out of a model
   (warning LPN-0006, at the top). On d14a4fb the check below found no judged
   port whose timing this changes. On the release layout the check fails at
-  ``trk0_ready`` (see `Open items`_), and its reports do not name a cause.
+  ``trk0_ready`` (see `Open items`_), for another cause, given below.
+* The tool leaves out an arc from one output of a cell to another, such as
+  a full adder's CON to SN. A port path through such an arc reads shorter in
+  the view than in the block. This is the cause of the miss at
+  ``trk0_ready``.
 * No arc can hold a bound that ignores the clock trees
   (``set_max_delay -ignore_clock_latency``). The top bounds ``rst_n`` to 941
   ps in this way, and its view lets ``rst_n`` arrive later than that bound
@@ -443,7 +447,18 @@ Open items
   arrive that much later than the block allows. At the slow corner the check
   passes, with +2.82 ps at ``trk1_ready`` on the inputs and +4.34 ps at
   ``trk0_data[12]`` on the outputs. ``make handoff`` therefore ends with an
-  error on the release layout after writing every view. The reports do not
-  show the cause, and the views have not been corrected.
+  error on the release layout after writing every view. The cause is the
+  model writer of the place and route tool, which leaves out the arc from a
+  full adder's CON output to its SN output. The worst path from
+  ``trk0_ready`` runs through FAx1 from A to CON and from CON to SN. With
+  that arc disabled on the 148 full adders of the routed top, the block's own
+  latest arrival at the fast corner moved from 1102.21 ps to 1108.38 ps,
+  which equals the view's to the hundredth. The open timer's model writer
+  was tried on the same layout and constraints and writes a single value for
+  each constraint without the derates, 26 ps further off, so it cannot
+  stand in. The view is optimistic by those 6.17 ps and 7.33 ps on an input
+  whose setup slack in the block is 226 ps at the fast corner. Take that
+  margin off ``trk0_ready`` when you time the top from
+  its view. The tile's port paths hold no such arc, and its views pass.
 * The release layout still has open sign-off items ("Ness-TF integration
   notes, Open items" and "Ness-TF release notes, Open items").

@@ -87,9 +87,11 @@ Open items
   has never run
 * hand-off: on the release layout the check of the top's Liberty view
   fails at the fast and typical corners, where the setup of ``trk0_ready``
-  reads 6.2 and 7.3 ps from the routed block's against a bound of 5 ps, so
-  ``make handoff`` ends with an error after writing every view (run record
-  016, and a row in ``signoff/pending``); the top's view cannot carry the
+  reads 6.2 and 7.3 ps from the routed block's against a bound of 5 ps,
+  because the place and route tool's model writer leaves out a full adder's
+  arc from CON to SN, so ``make handoff`` ends with an error after writing
+  every view (run record 016, "Ness-TF hand-off views, Open items", and a
+  row in ``signoff/pending``); the top's view cannot carry the
   bound on ``rst_n``, and the tile's views that the top is built on come from the router's
   extraction, up to 6.3 ps from the hand-off views on data arcs; the top's
   LEF abstract is not compared with its layout
