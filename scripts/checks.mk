@@ -19,11 +19,11 @@ WIRE_RC   = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 FLAT_MODES   = func shift
 FLAT_CORNERS = slow fast
 
-# One flat timing run: $(1) mode, $(2) corner, $(3) folder, $(4) netlist and
-# parasitics of both levels, $(5) flags. A failed run is remembered and the
-# others still run.
+# One flat timing run: $(1) mode, $(2) corner, $(3) folder, $(4) name of a
+# function that gives the netlists and parasitics of both levels at a corner,
+# $(5) flags. A failed run is remembered and the others still run.
 flat_run = MODE=$(1) CORNER=$(2) LIBS="$($(2)_LIBS)" SDC=constraints/ness_tf/$(1).sdc \
-  REPORT=$(3)/$(1)_$(2).rpt $(4) $(5) $(PNR_CMD) scripts/flat_timing.tcl || status=1;
+  REPORT=$(3)/$(1)_$(2).rpt $(call $(4),$(2)) $(5) $(PNR_CMD) scripts/flat_timing.tcl || status=1;
 flat_all = status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(call flat_run,$(mode),$(corner),$(1),$(2),$(3)))) exit $$status
 
@@ -31,18 +31,19 @@ flat_all = status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNER
 # parasitics of each level
 # No target here depends on a flow stage, to avoid starting the flow from a
 # check. Each script fails instead when an input is missing.
-ROUTED_LEVELS = TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF)
+routed_levels = TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$($(1)_SPEF) \
+  TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$($(1)_SPEF)
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)/routed
 	@rm -f $(FLAT_DIR)/routed/*.rpt
-	@$(call flat_all,$(FLAT_DIR)/routed,$(ROUTED_LEVELS),)
+	@$(call flat_all,$(FLAT_DIR)/routed,routed_levels,)
 
 # flat timing on the placed levels, with parasitics estimated from placement
 # and ideal clocks
 PLACED_DIR = $(FLAT_DIR)/placed
-PLACED_LEVELS = TOP_NETLIST=$(PLACED_DIR)/ness_tf.v TOP_SPEF=$(PLACED_DIR)/ness_tf.spef \
+placed_levels = TOP_NETLIST=$(PLACED_DIR)/ness_tf.v TOP_SPEF=$(PLACED_DIR)/ness_tf.spef \
   TILE_NETLIST=$(PLACED_DIR)/tf_tile.v TILE_SPEF=$(PLACED_DIR)/tf_tile.spef
 
 .PHONY: flat-timing-placed
@@ -53,7 +54,7 @@ flat-timing-placed:
 	  NETLIST=$(PLACED_DIR)/tf_tile.v SPEF=$(PLACED_DIR)/tf_tile.spef $(PNR_CMD) scripts/placed_parasitics.tcl
 	LEFS="$(PLATFORM_LEFS) $(TILE_VIEW_LEF)" LIBS="$(slow_LIBS)" RC=$(WIRE_RC) DEF=$(call results,ness_tf)/3_place.def \
 	  NETLIST=$(PLACED_DIR)/ness_tf.v SPEF=$(PLACED_DIR)/ness_tf.spef $(PNR_CMD) scripts/placed_parasitics.tcl
-	@$(call flat_all,$(PLACED_DIR),$(PLACED_LEVELS),ESTIMATED_PARASITICS=1 IDEAL_CLOCKS=1)
+	@$(call flat_all,$(PLACED_DIR),placed_levels,ESTIMATED_PARASITICS=1 IDEAL_CLOCKS=1)
 
 # layout, scan and clock targets, on the final layouts
 # Each folder can be pointed elsewhere from the environment, for example at a

@@ -30,31 +30,18 @@ set corner $::env(CORNER)
 set estimated [expr {[info exists ::env(ESTIMATED_PARASITICS)] && $::env(ESTIMATED_PARASITICS)}]
 set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)}]
 
-# Take placed levels from the files given. Routed levels are read as the
-# sign-off read them, from its folder of each level: its netlist, and its
-# parasitics of this corner. The flow's own extraction reads the top's clock
-# trunk faster (run record 014).
-if {$estimated} {
-  foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-  }
-  set top_netlist $::env(TOP_NETLIST)
-  set top_spef $::env(TOP_SPEF)
-  set tile_netlist $::env(TILE_NETLIST)
-  set tile_spef $::env(TILE_SPEF)
-} else {
-  foreach name {TOP_SIGNOFF TILE_SIGNOFF} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-  }
-  set names {slow SS fast FF typical TT}
-  if {![dict exists $names $corner]} { fail "the sign-off has no parasitics for the $corner corner" }
-  set top_netlist $::env(TOP_SIGNOFF)/layout/final.v
-  set top_spef $::env(TOP_SIGNOFF)/parasitics/[dict get $names $corner].spef
-  set tile_netlist $::env(TILE_SIGNOFF)/layout/final.v
-  set tile_spef $::env(TILE_SIGNOFF)/parasitics/[dict get $names $corner].spef
+# Read both levels from the files given. Routed levels come as the sign-off
+# read them, its netlist and its parasitics of this corner, since the flow's
+# own extraction reads the top's clock trunk faster (run record 014).
+foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set tile_netlist $::env(TILE_NETLIST)
+set tile_spef $::env(TILE_SPEF)
 foreach path [concat $::env(LIBS) $::env(SDC) $top_netlist $top_spef $tile_netlist $tile_spef] {
-  if {![file readable $path]} { fail "cannot read $path" }
+  if {![file isfile $path] || ![file readable $path]} { fail "cannot read $path" }
 }
 
 say "flat_timing: $mode mode, $corner corner"
