@@ -204,6 +204,7 @@ model:
 # Own checks beside sign-off: flat timing, layout targets, bus plan
 include scripts/checks.mk
 include flow/handoff.mk
+include formal/mutants/mutants.mk
 
 # Whole sign-off: both levels to GDS, the sign-off command on each level, and
 # the project's own checks. The tile's sign-off runs beside the top's flow.

@@ -481,3 +481,13 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - c224024
+   * - 018
+     - tile
+     - mutant proofs, 103 and 91 equivalent
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a044933 +
