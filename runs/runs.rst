@@ -481,6 +481,26 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - c224024
+   * - 017
+     - tile
+     - whole sign-off, PASS (release bars)
+     - +7.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,133
+     - a4a5a23
+   * - 017
+     - top
+     - whole sign-off, PASS (release bars), after the tile's
+     - +35.1
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 196,972 (die)
+     - a4a5a23
    * - 018
      - tile
      - mutant proofs, 103 and 91 equivalent
