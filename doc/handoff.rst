@@ -278,9 +278,19 @@ the difference between the corners' arrivals, which at the top's ``clk`` is
 Checks
 ------
 
-``make handoff-views`` ends with two checks of every level, which
-``make handoff-check`` also runs alone. Both run in the place and route
-tool's timer.
+``make handoff-views`` ends with three checks of every level, which
+``make handoff-check`` also runs alone. The two timing checks run in the
+place and route tool's timer.
+
+The abstract check, ``scripts/lef_abstract_check.py``, reads the level's LEF
+and its routed DEF. Every pin must be in both, with the same direction and
+exactly the same rectangles on the same layers, the macro's size must equal
+the die, and every layer that carries a pin must have an obstruction. A
+shape that the script cannot read fails the check. In run record 017 the
+tile's abstract matched 1,326 pins with 1,375 shapes and the top's 396 pins
+with 454 shapes. With one pin of the top moved by 32 nm in a copy of its
+LEF, the check reported the rectangle missing on one side and extra on the
+other, and failed.
 
 The timing view check, ``scripts/handoff_check.tcl``, times every port at
 each corner twice, once on the routed block with its SPEF and once on the
@@ -430,8 +440,8 @@ Not checked
 * The GDS and the netlist are copies of the files that sign-off reads, and no
   step here checks them again.
 * The tile's abstract is the same file as the one in
-  ``$(BUILD)/tf_tile/views``, which the top was built with. The top's
-  abstract has not been checked against its layout.
+  ``$(BUILD)/tf_tile/views``, which the top was built with. The abstract
+  check compares pins and the outline, not the obstructions' extent.
 * The constraint files at the typical corner, and at the corners named above
   where they are not exact, were not compared with ``constraints/``.
 * The comparisons of the tile's two sets of views and of the two

@@ -88,10 +88,16 @@ handoff_compare = echo "handoff: $(strip $(2))"; rm -f $(6); \
     if test -s $(6); then cat $(6); else tail -n 20 $(HANDOFF_WORK)/$(1)_2.log; status=1; fi; \
   else tail -n 20 $(HANDOFF_WORK)/$(1)_1.log; status=1; fi;
 
+# Compare a level's abstract, pin by pin and shape by shape, with its routed
+# layout: $(1) level
+handoff_abstract_check = echo "handoff: $(1) abstract against the routed layout"; \
+  python3 scripts/lef_abstract_check.py --lef $(HANDOFF_DIR)/$(1)/$(1).lef \
+    --def $(call results,$(1))/6_final.def --macro $(1) || status=1;
+
 # Time each Liberty view in a wrapper against the routed block at its corner,
 # and each hand-off constraint file against the project's own at the slow
 # corner for setup and the fast one for hold: $(1) level
-handoff_check_level = \
+handoff_check_level = $(call handoff_abstract_check,$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_compare,$(1)/check_$(corner), \
     $(1) Liberty view against the routed block at the $(corner) corner, \
     SIDE=block $(call handoff_check_settings,$(1),$(corner)), \
