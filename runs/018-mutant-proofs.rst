@@ -1,32 +1,39 @@
 Mutant proofs
 =============
 
-Two mutants that survive the benches were argued equivalent in run record
-013, without a proof. Both lie in the peak finder, so each is now proved on a
-miter of ``tf_peak_finder`` (with its interpolator) against a copy that
-carries the mutation as a scripted edit of the RTL. Reset is assumed at the
-first step only, every later input is free, and every output must agree at
-every step. ``make mutant-proofs`` runs both, and ``make
-mutant-proofs-negative`` runs the same check on a mutant that the benches
-kill. The method, the lemmas and the limits are described in "Mutant
+Four mutants that survive the benches were argued equivalent in run record
+013, without a proof. Each is now proved on a miter of the module that holds
+it against a copy that carries the mutation as a scripted edit of the RTL.
+Two lie in the peak finder (``tf_peak_finder`` with its interpolator), where
+reset is assumed at the first step only and every later input is free. Two
+are reset faults in the sequencer (``tf_sequencer``), which a one-cycle
+reset shows and which the top hides because its resets are long. Their
+proofs assume that a reset lasts at least 8 cycles and compare some outputs
+only where the tile reads them, and two more proofs show that the top gives
+every tile resets of 32 cycles or more. ``make mutant-proofs`` runs all six,
+and ``make mutant-proofs-negative`` runs the same machinery on a mutant that
+the benches kill and on the two reset faults with a free reset. The method,
+the lemmas, the reading rules and the limits are described in "Mutant
 equivalence proofs".
 
 Results
 -------
 
-The run on the working tree of a044933 plus the new check, two jobs side by
-side beside the top's sign-off::
+The run on the working tree of 3f4f4d6 with the check added, beside a CI
+run::
 
-    miter: 3918 flop bits on each side start from shared values
-    miter: lemmas relate 1 registers, 3917 other flop bits must be equal
-    RESULT interp_sign_a: PROVED (unbounded, k-induction at depth 1, smtbmc with yices, 216 s)
-    miter: lemmas relate 17 registers, 3396 other flop bits must be equal
-    RESULT load_row_17: PROVED (unbounded, k-induction at depth 1, smtbmc with yices, 124 s)
-    prove: all 2 proofs hold
+    RESULT reset_hold: PROVED (unbounded, abc pdr on the multiclock model, every reset of core_rst_n after a high cycle lasts 32 cycles or more, 18 s)
+    RESULT reset_chain: PROVED (structural, core_rst_n delayed by 2 to 5 cycles of clk, no other input, 19 s)
+    RESULT interp_sign_a: PROVED (unbounded, k-induction at depth 1, smtbmc with yices, 186 s)
+    RESULT load_row_17: PROVED (unbounded, k-induction at depth 1, smtbmc with yices, 101 s)
+    RESULT stage_valid_reset: PROVED (unbounded, abc pdr, invariant at frame 14, 47 s)
+    RESULT snap_done_reset: PROVED (unbounded, abc pdr, invariant at frame 14, 13 s)
+    prove: all 6 proofs hold
 
-    prove:   idle 1'h0 / 1'h1
-    RESULT sequencer_idle: NOT PROVED (counterexample from pdr, outputs differ at step 0, 3 s, ...)
-    prove: 1 of 1 proofs did not hold
+    RESULT sequencer_idle: NOT PROVED (counterexample from pdr, outputs differ at step 0, 4 s, ...)
+    RESULT stage_valid_reset: NOT PROVED (counterexample from pdr, outputs differ at step 1, 3 s, ...)
+    RESULT snap_done_reset: NOT PROVED (counterexample from pdr, outputs differ at step 1, 4 s, ...)
+    prove: 3 of 3 proofs did not hold
 
 .. list-table::
    :header-rows: 1
@@ -52,22 +59,26 @@ side beside the top's sign-off::
    * - top
      - 95
      - ``tf_sequencer.sv:198``, ``stage_valid`` of tile 7 not reset
+       (``stage_valid_reset``)
      - argued equivalent at the top
-     - unchanged
+     - proved for resets of 8 cycles or more, as the tile reads it
    * - tile
      - 29
-     - ``tf_sequencer.sv:229``, ``snap_done`` not reset (survives at a
-       release only)
+     - ``tf_sequencer.sv:229``, ``snap_done`` not reset, survives at a
+       release only (``snap_done_reset``)
      - argued equivalent at the top
-     - unchanged
+     - proved for resets of 8 cycles or more, as the tile reads it
 
-Both proofs needed lemmas, which are asserted with the outputs and so
+The two peak-finder proofs needed lemmas, which are asserted with the outputs and so
 proved, never assumed. Without them, 1-induction failed on unreachable
 states in both, and PDR had not closed the proof of ``load_row_17`` after 23
 minutes (it was not tried on ``interp_sign_a``). For ``interp_sign_a`` the lemmas tie the interpolator's phase to
 the peak finder's state, which rules out a column that arrives during a
 division, and carry the sign to step 6 of the first division, where it
-reaches ``offset_a``.
+reaches ``offset_a``. The two reset faults needed no lemma, and PDR
+closed both. With a reset of 7 cycles allowed, ``stage_valid_reset`` fails
+on ``idle`` in the first cycle after the reset, so 8 is the shortest reset
+for which it holds, against the 32 that the top gives.
 
 A first model of mutant 103 inverted the case match of the whole
 ``PREPARE`` arm, so that the ``DIVIDE`` arm never ran. That design hangs at
@@ -80,6 +91,10 @@ Not checked
 
 The mutants are models written by hand from the mutation run's report, as
 edits of the RTL, and not the netlists that the run built. The clock gates
-are modelled as enables. The two mutants of ``stage_valid`` and
-``snap_done`` are reset faults that only the top's reset length hides, and
-were not put through the check, which works on the peak finder alone.
+are modelled as enables. For the two reset faults, the rules by which the
+tile reads the sequencer's outputs (``idle``, ``slot_valid``,
+``slot_weighted`` and ``snap_done`` only out of reset, ``hit_u`` and
+``hit_v`` three cycles later in weighted slots) are argued from the tile's
+RTL and not proved. That the station flops keep the 32-cycle reset intact
+is argued from ``reset_chain``, which shows that they are plain delays, and
+the first reset after power-up is taken as given.

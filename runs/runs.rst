@@ -503,11 +503,11 @@ design area that the flow reports (with the macros).
      - a4a5a23
    * - 018
      - tile
-     - mutant proofs, 103 and 91 equivalent
+     - mutant proofs, all four survivors
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - a044933 +
+     - 3f4f4d6 +

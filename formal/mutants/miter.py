@@ -25,6 +25,9 @@ def parse_arguments():
     parser.add_argument("--output", required=True, type=pathlib.Path)
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--lemmas", type=pathlib.Path)
+    parser.add_argument("--reset-hold", type=int, default=0)
+    parser.add_argument("--unread-in-reset", default="")
+    parser.add_argument("--read-when", action="append", default=[])
     parser.add_argument("files", nargs="+")
     return parser.parse_args()
 
@@ -149,6 +152,93 @@ def constrain_start(module, reset):
     return initial, original, mutant
 
 
+def hold_reset(module, clock, reset, initial, length):
+    # Count the steps of the current reset, up to length, from 0 at the first
+    # step. A reset that has run for fewer than length steps must go on.
+    width = length.bit_length()
+    low = module.LogicNot(ys.IdString("$reset_count$low"), ys.SigSpec(module.wire(ys.IdString("\\in_" + reset))))
+    clock = module.wire(ys.IdString("\\in_" + clock))
+    held = module.addWire(ys.IdString("$reset_count$held"), width)
+    count = module.Mux(ys.IdString("$reset_count$start"), ys.SigSpec(held), ys.SigSpec(ys.Const(0, width)), initial)
+    full = module.Eq(ys.IdString("$reset_count$full"), count, ys.SigSpec(ys.Const(length, width)))
+    step = module.Mux(ys.IdString("$reset_count$step"),
+                      module.Add(ys.IdString("$reset_count$add"), count, ys.SigSpec(ys.Const(1, width))),
+                      count, full)
+    module.addDff(ys.IdString("$reset_count"), ys.SigSpec(clock),
+                  module.Mux(ys.IdString("$reset_count$next"), ys.SigSpec(ys.Const(0, width)), step, low),
+                  ys.SigSpec(held))
+    short = module.LogicAnd(ys.IdString("$reset_short"),
+                            module.Ne(ys.IdString("$reset_count$begun"), count, ys.SigSpec(ys.Const(0, width))),
+                            module.Lt(ys.IdString("$reset_count$below"), count, ys.SigSpec(ys.Const(length, width))))
+    module.addAssume(ys.IdString("$assume_reset_hold"), low, short)
+    print(f"miter: reset, once asserted, is held for {length} steps")
+
+
+def output_pair(module, name):
+    gold = module.wire(ys.IdString(f"\\gold_{name}"))
+    gate = module.wire(ys.IdString(f"\\gate_{name}"))
+    if gold is None or gate is None:
+        sys.exit(f"miter: no output {name}")
+    return ys.SigSpec(gold), ys.SigSpec(gate)
+
+
+def delay(module, clock, signal, steps, label):
+    clock = module.wire(ys.IdString("\\in_" + clock))
+    for step in range(steps):
+        held = module.addWire(ys.IdString(f"${label}$delay{step}"), signal.size())
+        module.addDff(ys.IdString(f"${label}$delay{step}$flop"), ys.SigSpec(clock), signal, ys.SigSpec(held))
+        signal = ys.SigSpec(held)
+    return signal
+
+
+def observe(module, arguments):
+    # Compare the outputs the way the enclosing design reads them. Outputs
+    # named in unread_in_reset are compared only while reset is high. An
+    # output named in read_when is compared as it was some steps before, at
+    # the steps where a condition output is high and reset too.
+    unread = {name for name in arguments.unread_in_reset.split(",") if name}
+    rules = {}
+    for rule in arguments.read_when:
+        name, condition, steps = rule.split(":")
+        rules[name] = (condition, int(steps))
+    reset_high = ys.SigSpec(module.wire(ys.IdString("\\in_" + arguments.reset)))
+
+    outputs = sorted(wire.name.str()[len("\\gold_"):] for wire in module.wires_.values()
+                     if wire.name.str().startswith("\\gold_"))
+    for name in unread | set(rules):
+        if name not in outputs:
+            sys.exit(f"miter: no output {name}")
+    checks = ys.SigSpec()
+    for name in outputs:
+        gold, gate = output_pair(module, name)
+        if name in rules:
+            condition, steps = rules[name]
+            gold = delay(module, arguments.clock, gold, steps, f"gold_{name}")
+            gate = delay(module, arguments.clock, gate, steps, f"gate_{name}")
+            read = module.LogicAnd(ys.IdString(f"$read_{name}"), output_pair(module, condition)[0], reset_high)
+        elif name in unread:
+            read = reset_high
+        else:
+            read = ys.SigSpec(ys.Const(1, 1))
+        equal = module.Eq(ys.IdString(f"$equal_{name}"), gold, gate)
+        checks.append(module.LogicOr(ys.IdString(f"$check_{name}"),
+                                     module.LogicNot(ys.IdString(f"$unread_{name}"), read), equal))
+        if name in rules:
+            print(f"miter: {name} is compared {steps} steps late, where {condition} is high")
+        elif name in unread:
+            print(f"miter: {name} is compared while reset is high")
+
+    asserts = [cell for cell in module.cells_.values() if cell.type.str() == "$assert"]
+    if len(asserts) != 1:
+        sys.exit("miter: expected one output assertion")
+    # Name the failing check so that a trace shows the step where it fails.
+    held = module.ReduceAnd(ys.IdString("$outputs_read"), checks)
+    difference = module.addWire(ys.IdString("\\difference"), 1)
+    difference.set_bool_attribute(ys.IdString("\\keep"), True)
+    module.addNot(ys.IdString("$difference"), held, ys.SigSpec(difference))
+    asserts[0].setPort(ys.IdString("\\A"), held)
+
+
 def add_lemmas(design, module, initial, registers, path):
     # The lemma module reads registers through ports named original__PATH
     # and mutant__PATH, with __ for each level of hierarchy, and drives
@@ -215,6 +305,10 @@ def main():
     run(design, "hierarchy -top miter")
     module = design.module(ys.IdString("\\miter"))
     initial, original, mutant = constrain_start(module, arguments.reset)
+    if arguments.reset_hold > 1:
+        hold_reset(module, arguments.clock, arguments.reset, initial, arguments.reset_hold)
+    if arguments.unread_in_reset or arguments.read_when:
+        observe(module, arguments)
     if arguments.lemmas:
         add_lemmas(design, module, initial, (original, mutant), arguments.lemmas)
 

@@ -8,6 +8,6 @@ MUTANT_TIMEOUT ?= 1200
 mutant-proofs:
 	MUTANT_BUILD=$(MUTANT_BUILD) MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) $(MUTANTS_DIR)/prove.sh
 
-# The killable mutant must fail, so this target fails by design.
+# The killable mutants must fail, so this target fails by design.
 mutant-proofs-negative:
 	MUTANT_BUILD=$(MUTANT_BUILD) MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) $(MUTANTS_DIR)/prove.sh --negative

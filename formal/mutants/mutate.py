@@ -32,6 +32,19 @@ MUTANTS = {
          "(state == SELECT && peaks_left == 8'd0 && north_index != 5'd17);",
          "(state == SELECT && peaks_left == 8'd0 && 1'b1);"),
     ],
+    "stage_valid_reset": [
+        ("rtl/tile/tf_sequencer.sv",
+         "    if (!rst_n) begin\n      stage_valid <= '0;\n    end else begin\n",
+         "    if (!1'b1) begin\n      stage_valid <= '0;\n    end else begin\n"),
+    ],
+    "snap_done_reset": [
+        ("rtl/tile/tf_sequencer.sv",
+         "      snap_final <= 1'b0;\n      snap_done  <= 1'b0;\n    end else begin\n",
+         "      snap_final <= 1'b0;\n    end else begin\n"),
+        ("rtl/tile/tf_sequencer.sv",
+         "      snap_done  <= snap_final;\n    end\n  end\n",
+         "    end\n    snap_done <= snap_final;\n  end\n"),
+    ],
     "sequencer_idle": [
         ("rtl/tile/tf_sequencer.sv",
          "  assign idle = !pending && !next_valid && !pass_valid && stage_valid == '0 &&\n"

@@ -10,18 +10,34 @@ limit=${MUTANT_TIMEOUT:-1200}
 
 peak_files="rtl/common/tf_clock_gate.sv rtl/tile/tf_classifier.sv rtl/tile/tf_interp.sv rtl/tile/tf_peak_finder.sv"
 
-# name | top module | parameters | lemmas | files
+# The top holds every tile's reset low for core_hold cycles at least, which
+# the reset proofs below show. The sequencer proofs assume the shorter
+# sequencer_hold, which is enough for them.
+core_hold=32
+sequencer_hold=8
+
+# Read the sequencer's outputs as the tile does. The tile's blocks ignore
+# these outputs in a reset cycle, and the lanes use hit_u and hit_v three
+# cycles after the fact, in weighted slots only.
+tile_reads="--unread-in-reset idle,slot_valid,slot_weighted,snap_done --read-when hit_u:slot_weighted:3 --read-when hit_v:slot_weighted:3"
+
+# name | top module | parameters | lemmas | miter options | files
 mutant_table() {
   cat <<TABLE
-interp_sign_a|tf_peak_finder|-|interp_sign_a.sv|$peak_files
-load_row_17|tf_peak_finder|-|load_row_17.sv|$peak_files
+interp_sign_a|tf_peak_finder|-|interp_sign_a.sv|-|$peak_files
+load_row_17|tf_peak_finder|-|load_row_17.sv|-|$peak_files
+stage_valid_reset|tf_sequencer|LANES=8|-|$tile_reads --reset-hold $sequencer_hold|rtl/tile/tf_sequencer.sv
+snap_done_reset|tf_sequencer|LANES=8|-|$tile_reads --reset-hold $sequencer_hold|rtl/tile/tf_sequencer.sv
 TABLE
 }
 
-# a mutant that the testbenches kill, which must fail here too
+# Mutants that the testbenches kill, which must fail here too. The reset
+# mutants are those above, with reset free after the first step.
 negative_table() {
   cat <<TABLE
-sequencer_idle|tf_sequencer|LANES=8|-|rtl/tile/tf_sequencer.sv
+sequencer_idle|tf_sequencer|LANES=8|-|-|rtl/tile/tf_sequencer.sv
+stage_valid_reset|tf_sequencer|LANES=8|-|$tile_reads|rtl/tile/tf_sequencer.sv
+snap_done_reset|tf_sequencer|LANES=8|-|$tile_reads|rtl/tile/tf_sequencer.sv
 TABLE
 }
 
@@ -34,7 +50,7 @@ table=mutant_table
 selected=()
 for argument in "$@"; do
   case $argument in
-    --negative) table=negative_table ;;
+    --negative) table=negative_table; build=$build/negative ;;
     -*) echo "prove: unknown option $argument" >&2; exit 2 ;;
     *) selected+=("$argument") ;;
   esac
@@ -86,10 +102,76 @@ report_trace() {
   fi
 }
 
+# Prove the length of the core reset and print its result line. The
+# synchronizer's flops have an asynchronous reset, so every flop is modelled
+# on a finer global clock (multiclock), on which rst_n can also change
+# between two edges of clk.
+prove_core_hold() {
+  local folder=$build/reset_hold
+  local start=$SECONDS
+
+  echo "prove: reset_hold: core_rst_n low for $core_hold cycles, running pdr, time limit $limit s"
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cat > "$folder/check.sby" <<JOB
+[options]
+mode prove
+multiclock on
+timeout $limit
+
+[engines]
+abc pdr
+
+[script]
+read_slang reset_hold.sv tf_reset_ctrl.sv tf_sync.sv --top reset_hold -G HOLD=$core_hold
+prep -top reset_hold
+
+[files]
+$here/reset_hold.sv
+$repo/rtl/spine/tf_reset_ctrl.sv
+$repo/rtl/common/tf_sync.sv
+JOB
+  local verdict
+  verdict=$(run_job "$folder" check)
+  local seconds=$((SECONDS - start))
+  if [ "$verdict" = PASS ] && grep -q clk2fflogic "$folder/check/model/design_prep.ys" 2> /dev/null; then
+    echo "RESULT reset_hold: PROVED (unbounded, abc pdr on the multiclock model, every reset of core_rst_n after a high cycle lasts $core_hold cycles or more, $seconds s)"
+    return 0
+  fi
+  echo "RESULT reset_hold: NOT PROVED (${verdict:-no answer} after $seconds s, see $folder/check)"
+  return 1
+}
+
+# Check that each sequencer's reset is core_rst_n through plain flops
+check_reset_chain() {
+  local folder=$build/reset_chain
+  local start=$SECONDS
+
+  echo "prove: reset_chain: tracing the reset of every tile from core_rst_n"
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local files
+  files=$(cd "$repo" && find rtl -name '*.sv' | sort)
+  # shellcheck disable=SC2086
+  if ! (cd "$repo" && yosys -q -l "$folder/chain.log" -y "$here/reset_chain.py" -- --stubs "$folder/stubs.v" $files) > "$folder/chain.out" 2>&1; then
+    echo "RESULT reset_chain: NOT PROVED ($(tail -1 "$folder/chain.out"), see $folder)"
+    return 1
+  fi
+  local seconds=$((SECONDS - start))
+  local delays
+  delays=$(sed -n 's/^chain: delays //p' "$folder/chain.out")
+  if [ -z "$delays" ]; then
+    echo "RESULT reset_chain: NOT PROVED (the check gave no delays, see $folder)"
+    return 1
+  fi
+  sed -n 's/^chain: /prove: reset_chain: /p' "$folder/chain.out"
+  echo "RESULT reset_chain: PROVED (structural, core_rst_n delayed by $delays, $seconds s)"
+}
+
 # Prove one mutant and print its result line
 prove() {
-  local name=$1 top=$2 parameters=$3 lemmas=$4
-  shift 4
+  local name=$1 top=$2 parameters=$3 lemmas=$4 extra=$5
+  shift 5
   local folder=$build/$name
   local start=$SECONDS
 
@@ -107,6 +189,10 @@ prove() {
   echo "prove: $name: building the miter of $top"
   if [ "$lemmas" != - ]; then
     options+=(--lemmas "$here/$lemmas")
+  fi
+  if [ "$extra" != - ]; then
+    # shellcheck disable=SC2206
+    options+=($extra)
   fi
   if ! yosys -q -l "$folder/miter.log" -y "$here/miter.py" -- "${options[@]}" --output "$folder/check.il" "$@"; then
     echo "RESULT $name: NOT PROVED (the miter could not be built, see $folder/miter.log)"
@@ -131,8 +217,9 @@ prove() {
     PASS)
       local how
       if [ "$engine" = pdr ]; then
-        how=$(grep -o 'Invariant F\[[0-9]*\]' "$folder/check/engine_0/logfile.txt" | tail -1 || true)
-        [ -n "$how" ] && how="abc pdr, invariant at frame ${how//[^0-9]/}"
+        # PDR names the frame in one of two ways, the second with assumptions
+        how=$(grep -o 'Invariant F\[[0-9]*\]\|Proved output 0 in frame [0-9]*' "$folder/check/engine_0/logfile.txt" | tail -1 | grep -o '[0-9]*' | tail -1 || true)
+        [ -n "$how" ] && how="abc pdr, invariant at frame $how"
       else
         grep -q 'successful proof by k-induction' "$folder/check/logfile.txt" && how="k-induction at depth 1, smtbmc with yices"
       fi
@@ -151,16 +238,35 @@ prove() {
   esac
 }
 
+if [ "$sequencer_hold" -gt "$core_hold" ]; then
+  echo "prove: the sequencer proofs assume a longer reset than the top gives" >&2
+  exit 2
+fi
+
 mkdir -p "$build"
 failed=0
 found=0
-while IFS='|' read -r name top parameters lemmas files; do
-  if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
-    continue
+wanted() {
+  [ ${#selected[@]} -eq 0 ] || [[ " ${selected[*]} " == *" $1 "* ]]
+}
+
+# Prove the reset length at the tiles
+if [ "$table" = mutant_table ]; then
+  if wanted reset_hold; then
+    found=$((found + 1))
+    prove_core_hold || failed=$((failed + 1))
   fi
+  if wanted reset_chain; then
+    found=$((found + 1))
+    check_reset_chain || failed=$((failed + 1))
+  fi
+fi
+
+while IFS='|' read -r name top parameters lemmas extra files; do
+  wanted "$name" || continue
   found=$((found + 1))
   # shellcheck disable=SC2086
-  prove "$name" "$top" "$parameters" "$lemmas" $files || failed=$((failed + 1))
+  prove "$name" "$top" "$parameters" "$lemmas" "$extra" $files || failed=$((failed + 1))
 done < <($table)
 
 if [ "$found" -eq 0 ]; then

@@ -56,18 +56,25 @@ def main():
     if not outputs:
         sys.exit("trace: no outputs of the miter in the trace")
 
-    # report the first step at which any output differs
+    # A miter that reads some outputs only at some steps names its failing
+    # check difference. Report the first step where it is set, else the
+    # first step at which any output differs.
+    failing = changes.get(codes.get("difference"), [])
     for time in times:
+        if "difference" in codes and value_at(failing, time) != "1":
+            continue
         differ = []
         for name in outputs:
             gold = value_at(changes.get(codes[f"gold_{name}"], []), time)
             mutant = value_at(changes.get(codes[f"gate_{name}"], []), time)
             if gold != mutant:
                 differ.append(f"{name} {show(gold)} / {show(mutant)}")
-        if differ:
+        if differ or "difference" in codes:
             print(f"first difference at step {time // period} (original / mutant):")
             for line in differ:
                 print(f"  {line}")
+            if not differ:
+                print("  an output as it was some steps before")
             return
     sys.exit("trace: no output differs in the trace")
 
