@@ -5,7 +5,8 @@ Ness-TF is signed off level by level. The sign-off command judges the tile
 ``tf_tile`` on its own layout and the top ``ness_tf`` on the tile's Liberty
 views, so it never times a path that runs through a tile's own logic and a
 top wire together. Nor does it judge the targets that span both levels or the
-bus plan. Three scripts of the project cover these, each run by a make target
+bus plan, and it counts a surviving mutant without asking why it survives.
+Four scripts of the project cover these, each run by a make target
 from the project root:
 
 .. list-table::
@@ -29,9 +30,13 @@ from the project root:
    * - ``bus-plan``
      - ``scripts/bus_plan.py``
      - the bus plan table, ready to paste into "Ness-TF plan, Bus plan"
+   * - ``mutant-proofs``
+     - ``formal/mutants/prove.sh``
+     - equivalence proofs of the mutants that survive the benches, described
+       in "Mutant equivalence proofs"
 
-The targets are defined in ``scripts/checks.mk``, which the root
-``Makefile`` includes. None of them depends on a flow stage, so none starts
+The targets are defined in ``scripts/checks.mk`` and
+``formal/mutants/mutants.mk``, which the root ``Makefile`` includes. None of them depends on a flow stage, so none starts
 the flow: build the levels first. Each script prints its progress, exits 1
 on a miss, and fails rather than passes when a file, a report section or a
 figure that it needs is missing or cannot be read. A miss that stays open is
