@@ -100,3 +100,19 @@ Open items
 * the top's own wiring holds 11 coincident M3 patches that the router wrote
   twice; they are reported, not judged
 
+
+Since the release
+-----------------
+
+These changes came after the tag and leave the layouts of the release as
+they are:
+
+* One ``make signoff`` with the release bars, from a clean clone of
+  a4a5a23, gave SIGNOFF PASS at both levels with every own check passing,
+  on layouts that are those of the release in DEF and netlist (run record
+  017). That closes the first open item above.
+* Every surviving mutant is proved equivalent by ``make mutant-proofs`` (run
+  record 018). The proofs of the two reset faults rest on rules, argued from
+  the tile's RTL, for when the tile reads the sequencer's outputs.
+* The hand-off check compares each level's abstract with its routed layout,
+  pin by pin, and both pass on the release layouts.
