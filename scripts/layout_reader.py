@@ -29,6 +29,8 @@ class Master:
         self.width = None
         self.height = None
         self.pins = {}
+        self.shapes = {}
+        self.obstructions = set()
 
     def outputs(self):
         return [pin for pin, direction in self.pins.items() if direction == "OUTPUT"]
@@ -38,12 +40,14 @@ class Master:
 
 
 class Library:
-    """Masters and sites of a set of LEF files."""
+    """Masters and sites of a set of LEF files, with the masters' pin
+    rectangles (in nm) and obstruction layers when shapes is set."""
 
-    def __init__(self, paths):
+    def __init__(self, paths, shapes=False):
         self.masters = {}
         self.sites = {}
         self.layers = []
+        self.shapes = shapes
         for path in paths:
             self.read(path)
 
@@ -53,6 +57,8 @@ class Library:
         site = None
         in_layer = None
         in_properties = False
+        in_obstruction = False
+        shape_layer = None
         with open_text(path) as lef:
             for number, line in enumerate(lef, 1):
                 words = line.split()
@@ -89,6 +95,16 @@ class Library:
                         master.pins[pin] = words[1].rstrip(";")
                     elif keyword == "END" and len(words) > 1 and words[1] == pin:
                         pin = None
+                    elif self.shapes:
+                        shape_layer = self.shape(master.shapes[pin], words, shape_layer, path, number)
+                    continue
+                if in_obstruction:
+                    if words == ["END"]:
+                        in_obstruction = False
+                    elif keyword == "LAYER":
+                        master.obstructions.add(words[1].rstrip(";"))
+                    elif keyword in ("POLYGON", "VIA"):
+                        raise InputError(f"{path}:{number}: {keyword} shapes are not read")
                     continue
                 if keyword == "CLASS":
                     master.kind = words[1].rstrip(";")
@@ -101,6 +117,12 @@ class Library:
                 elif keyword == "PIN":
                     pin = words[1]
                     master.pins.setdefault(pin, "INOUT")
+                    master.shapes.setdefault(pin, set())
+                    shape_layer = None
+                elif keyword == "OBS" and self.shapes:
+                    in_obstruction = True
+                elif keyword == "RECT" and self.shapes:
+                    raise InputError(f"{path}:{number}: a rectangle outside a pin or obstruction")
                 elif keyword == "END" and len(words) > 1 and words[1] == master.name:
                     if master.width is None:
                         raise InputError(f"{path}: {master.name} has no size")
@@ -108,6 +130,26 @@ class Library:
                     master = None
         if master is not None or pin is not None:
             raise InputError(f"{path}: ends inside a macro")
+
+    @staticmethod
+    def shape(shapes, words, layer, path, number):
+        """Add a pin's RECT to shapes, and return the layer in force."""
+        keyword = words[0]
+        if keyword == "LAYER":
+            return words[1].rstrip(";")
+        if keyword == "RECT":
+            if layer is None:
+                raise InputError(f"{path}:{number}: a rectangle without a layer")
+            try:
+                box = [round(float(value) * 1000) for value in " ".join(words[1:]).rstrip(";").split()[:4]]
+            except ValueError:
+                raise InputError(f"{path}:{number}: cannot read a rectangle")
+            if len(box) != 4:
+                raise InputError(f"{path}:{number}: cannot read a rectangle")
+            shapes.add((layer, *box))
+        elif keyword in ("POLYGON", "VIA"):
+            raise InputError(f"{path}:{number}: {keyword} shapes are not read")
+        return layer
 
     def master(self, name):
         if name not in self.masters:
@@ -156,6 +198,8 @@ class Design:
         self.rows = []
         self.components = {}
         self.ports = {}
+        self.port_texts = {}
+        self.declared = {}
         self.nets = {}
         self.read(path, nets)
 
@@ -183,6 +227,8 @@ class Design:
                         self.rows.append(self.row(words, path, number))
                     elif keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                         section = keyword
+                        if len(words) > 1 and words[1].isdigit():
+                            self.declared[section] = int(words[1])
                     continue
                 if stripped.startswith("END " + section):
                     if statement:
@@ -236,6 +282,7 @@ class Design:
         name = unescape(words[1])
         direction = re.search(r"\+\s*DIRECTION\s+(\S+)", text)
         self.ports[name] = direction.group(1) if direction else "INOUT"
+        self.port_texts[name] = text
 
     def net(self, text):
         words = text.split(None, 2)
