@@ -14,8 +14,8 @@ with ``+test=NAME``. The protocol models are ``model/protocol/hit_switch.m``
 and ``model/protocol/tile_pipeline.m``, run by ``make model``. The hit,
 exchange, credit, track and configuration latencies are measured by
 ``tb/ness_tf_latency_tb.sv``, run by ``scripts/run_latency_bench.sh``. Flow
-runs are recorded in ``runs/``. A run marked *planned* is not built yet and
-covers nothing so far.
+runs are recorded in ``runs/`` and are cited by run record number. Where no
+run record covers part of a row, the row says so.
 
 Review of the plan
 ------------------
@@ -57,9 +57,10 @@ and B findings the area, track and timing budgets.
      - high
      - One broadcast bus per link with a tile mask, mergers at the row
        stations, 36-bit words after the time window, buses on M5 and M7, and
-       a 40 um spine.
-     - top placement and global-route run with no overflow (*planned*), bus
-       plan in "Ness-TF plan" with routed slack (*planned*)
+       a spine of at least 40 um, widened to 48.384 um in run record 008.
+     - top placement and global route with no overflow (run record 008),
+       bus plan in "Ness-TF plan, Bus plan" with the worst routed slack of
+       each bus on the release layouts (run record 016)
    * - O4
      - A goal of 950 routed hits per 1,000 cycles allowed a stall of 54
        cycles per event, and freeing the accumulators only after peak
@@ -82,8 +83,10 @@ and B findings the area, track and timing budgets.
      - low
      - The read data are registered beside the pin segment and then sent to
        the lanes.
-     - tile placement run, worst receptor read path in placed timing
-       (*planned*)
+     - tile runs from placement to GDS (run records 003 and 007). No run
+       record gives the tile's placed timing or its worst receptor read
+       path. The tile's sign-off, which times every path, meets setup
+       (run record 016).
    * - L1
      - A write started in the first ``hclk`` cycle after ``hresetn`` rose.
        A two-stage synchronizer still held the slave in reset, which
@@ -141,14 +144,16 @@ and B findings the area, track and timing budgets.
      - The hit buffers stand in a column set back from the spine edge, and
        ``xp_`` is cut to 16 rows of 16 bits, spread along the edge at their
        rows.
-     - tile floorplan and pin placement run (*planned*),
-       ``scripts/check_floorplan`` on pin sides (*planned*)
+     - tile floorplan and pin placement, routed with no overflow and no
+       violation (run records 003 and 007). No run record gives a result
+       of ``scripts/check_floorplan.tcl`` on the pin sides, which CI runs
+       on the placed tile.
    * - B2
      - As O3, seen from the track budget: the spine's M7 at 118% of its
        tracks beside row 0.
      - high
      - As O3.
-     - as O3 (*planned*)
+     - as O3 (run records 008 and 016)
    * - B3
      - Corners were relayed through the partner exchange. When the relaying
        tile finished 40 cycles before its south neighbour, its one transfer

@@ -1,33 +1,73 @@
 Ness-TF release notes
 =====================
 
-Release 1.0 is tagged ``v1.0`` on commit c224024, the commit of the release
-run (run record 016). It holds the retina track-finder array ``ness_tf`` for
-ASAP7 at 1.0625 GHz: the tile ``tf_tile`` with 8 lanes, hardened once and
-placed eight times around the spine, 32 SRAMs in all, with the flow that
-builds both levels from the RTL, the sign-off configuration of each level,
-the testbenches, the protocol models, and the documents.
+Release 1.0 holds the retina track-finder array ``ness_tf`` for ASAP7 at
+1.0625 GHz: the tile ``tf_tile`` with 8 lanes, hardened once and placed
+eight times around the spine, 32 SRAMs in all, with the flow that builds
+both levels from the RTL, the sign-off configuration of each level, the
+testbenches, the protocol models, and the documents.
+
+The repository carries no tags, so a release is known by its commits. The
+layouts of a release are those of its release run. The whole sign-off run
+is the first in which one ``make signoff``, as written, gives SIGNOFF PASS
+at both levels on those layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 30 24
+
+   * - Release
+     - Commit of the layouts
+     - Release run
+     - First commit that passes ``make signoff``
+     - Whole sign-off run
+   * - 1.0
+     - c224024
+     - run record 016
+     - a4a5a23
+     - run record 017
+   * - 1.1
+     - not yet released
+     - not yet released
+     - not yet released
+     - not yet released
 
 Verdicts
 --------
 
-Both levels are signed off.
+Both levels of 1.0 are signed off with the release bars.
 
-=========  ==================================================================
-Level      Verdict
-=========  ==================================================================
-tf_tile    SIGNOFF PASS with the release bars in the release run: 28 passed,
-           not applicable lock, frozen, antenna, rebuilt, levels, faults
-ness_tf    SIGNOFF PASS with the release bars in the run of its sign-off that
-           followed the tile's, on the release run's layout: 29 passed, not
-           applicable lock, frozen, antenna, rebuilt, faults
-=========  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
 
-The release run's own sign-off of the top started while the tile's was
-still running. It passed 27 checks, DRC and LVS among them, and failed
-levels and record, because the tile's report did not exist yet and its power
-check counted each tile by its Liberty power alone (run record 016). The
-Makefile orders the two since 30760e7.
+   * - Level
+     - Release run on c224024 (run record 016)
+     - Whole sign-off on a4a5a23 (run record 017)
+   * - tf_tile
+     - SIGNOFF PASS, 28 passed, not applicable lock, frozen, antenna,
+       rebuilt, levels, faults
+     - SIGNOFF PASS, 29 passed, not applicable frozen, antenna, rebuilt,
+       levels, faults
+   * - ness_tf
+     - SIGNOFF PASS when run again after the tile's sign-off, 29 passed,
+       not applicable lock, frozen, antenna, rebuilt, faults
+     - SIGNOFF PASS, 30 passed, not applicable frozen, antenna, rebuilt,
+       faults
+
+In the release run the Makefile started the top's sign-off while the
+tile's was still running. That sign-off passed 27 checks, DRC and LVS among
+them, and failed two. The levels check found no run of the tile that had
+judged its GDS. The power check found no report of the tile and counted
+each tile by its Liberty power alone, so the top read 6.3 mW against the
+recorded 271.45 mW and the record check failed. The top's sign-off was run
+again with the same command and bars once the tile's report existed, and
+passed.
+
+The whole sign-off on a4a5a23 was made beside the locked limits, so the
+lock check applied there and passed. Its final DEF and netlist of both
+levels are byte for byte those of c224024, and the tile's GDS is the same
+shape by shape. The top's GDS was not compared shape by shape.
 
 Figures
 -------
@@ -49,32 +89,38 @@ coverage, lines / branches                 99.0% / 98.5%               99.5% / 9
 Flat timing of both levels on the sign-off's parasitics met in both modes at
 both corners (worst setup +38.3 ps, worst hold +12.8 ps). The scan shift
 simulation of every chain, the four-state reset check, the layout and scan
-targets and the bus plan passed in the same run. Figures through the tile's
+targets and the bus plan passed in the same run, and again in the whole
+sign-off on a4a5a23 with the same worst slacks. Figures through the tile's
 SRAMs rest on their typical-only timing views and those of the top on the
 tile's abstract and timing views, so they are estimates.
 
 Building the release
 --------------------
 
-From a clean checkout of ``v1.0`` with an empty ``build/``::
+The layouts of 1.0 were built at c224024, but ``make signoff`` as written
+at that commit does not sign them off. Its Makefile starts the top's
+sign-off beside the tile's, and the top's levels and record checks then
+fail for want of the tile's report, as they did in the release run. Since
+30760e7 the top's sign-off waits for the tile's, and a4a5a23 is the first
+commit at which one ``make signoff``, as written, gives SIGNOFF PASS at
+both levels on 1.0's layouts (run record 017).
 
-    make signoff NUM_CORES=8 SIGNOFF_TILE_JOBS=5 SIGNOFF_FLAGS=--release
-    make handoff-views NUM_CORES=2
+To rebuild 1.0, you take a clean clone of a4a5a23, beside the locked
+limits, and run from an empty ``build/``::
+
+    make signoff NUM_CORES=8 SIGNOFF_TILE_JOBS=6 SIGNOFF_FLAGS=--release
+    make handoff-views NUM_CORES=4
 
 The first builds both levels, signs them off with the release bars and runs
-the project's own checks. The second writes the hand-off views ("Ness-TF
-hand-off views"). At c224024 the Makefile starts the top's sign-off beside
-the tile's, and the top's power check then misses the tile's report. Run
-``signoff run signoff/ness_tf.toml --release`` again once the tile's has
-finished, or take the Makefile of 30760e7, which orders them.
+the project's own checks. It took 158 minutes in run record 017. Without
+the locked limits beside the clone the lock check is not applicable, as in
+run record 016. The second writes the hand-off views ("Ness-TF hand-off
+views") and ends with an error on the top's Liberty view (see `Open
+items`_).
 
 Open items
 ----------
 
-* the release run's own sign-off of the top started before the tile's
-  report existed and failed levels and record; the top's sign-off passed
-  when run again after the tile's, and the Makefile orders the two since
-  30760e7, which no whole ``make signoff`` has run yet
 * mutants: top survivors 95 (a lost reset of ``stage_valid`` in one tile,
   not visible at the top, where the core reset lasts 32 cycles) and 103
   (``sign_a`` loaded outside ``PREPARE``, argued equivalent), tile survivor
@@ -90,7 +136,7 @@ Open items
   reads 6.2 and 7.3 ps from the routed block's against a bound of 5 ps,
   because the place and route tool's model writer leaves out a full adder's
   arc from CON to SN, so ``make handoff`` ends with an error after writing
-  every view (run record 016, "Ness-TF hand-off views, Open items", and a
+  every view (run records 016 and 017, "Ness-TF hand-off views, Open items", and a
   row in ``signoff/pending``); the top's view cannot carry the
   bound on ``rst_n``, and the tile's views that the top is built on come from the router's
   extraction, up to 6.3 ps from the hand-off views on data arcs; the top's
@@ -104,13 +150,15 @@ Open items
 Since the release
 -----------------
 
-These changes came after the tag and leave the layouts of the release as
-they are:
+These changes came after c224024 and leave the layouts of 1.0 as they are:
 
-* One ``make signoff`` with the release bars, from a clean clone of
-  a4a5a23, gave SIGNOFF PASS at both levels with every own check passing,
-  on layouts that are those of the release in DEF and netlist (run record
-  017). That closes the first open item above.
+* The stage keys no longer count the sign-off's settings (aae51dc), so a
+  later ``make`` with other sign-off settings does not start the flow again.
+* The Makefile starts the top's sign-off only once the tile's has finished
+  (30760e7).
+* The ECO extracts the routed top with the hand-off's extraction script
+  (54f9ed6). The ECO selected the same 44 endpoints and added the same 40
+  buffers on a4a5a23 (run record 017).
 * Every surviving mutant is proved equivalent by ``make mutant-proofs`` (run
   record 018). The proofs of the two reset faults rest on rules, argued from
   the tile's RTL, for when the tile reads the sequencer's outputs.
