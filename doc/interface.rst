@@ -286,6 +286,8 @@ Offset  Name            Type  Reset             Fields
 0x003C  MISALIGNED      RO    0                 events closed with the misaligned flag
 0x0040  EVENTS_OUT0     RO    0                 EOE words sent on track link 0
 0x0044  EVENTS_OUT1     RO    0                 EOE words sent on track link 1
+0x0048  LAST_EVENT0     RO    0                 event ID of the last EOE word accepted on hit link 0 since the core reset
+0x004C  LAST_EVENT1     RO    0                 the same for hit link 1
 0x0100  WINDOW          RW    0xFFFF_0000       ``0x100 + 32*k + 4*L``: [15:0] WLO, [31:16] WHI of tile k, layer L
 0x0200  WEIGHT          RW    0                 ``0x200 + 4*i``, i = 0 to 31: [7:0]
 0x8000  RECEPTOR        RW    none              ``0x8000 + 4*{k, L, i, c}``: [31:16] ``u_r``, [15:0] ``v_r``
@@ -299,6 +301,21 @@ into every tile at once, and a read of ``WEIGHT`` returns tile 0's copy. In
 the receptor address, ``k`` is the tile, ``L`` the layer, ``i`` the local
 row and ``c`` the local column (13 bits in all). Settings that change while
 ``RUN`` is 1 take effect at an undefined hit, so change them while stopped.
+
+``LAST_EVENT0`` and ``LAST_EVENT1`` (from release 1.1; release 1.0 ends an
+access to them with an ERROR response, as for any address that is not
+listed) hold the 32-bit event ID of the last EOE word that each hit link
+accepted. They read 0 until the first EOE word on their link after a core
+reset, and a core reset clears them. They keep their value when ``RUN`` is
+set or cleared and across a fabric reset alone. After a stop (``RUN``
+cleared and ``STATUS.STOPPED`` 1) both hold the common event ID at which
+the links ended. While the links run, they differ whenever one link has
+accepted the EOE word of an event that the other has not yet accepted:
+after a lost EOE word, the register of the link that lost it keeps the
+older ID until that link accepts its next EOE word. The core takes a
+register's value in one ``clk`` cycle of the access, which the fabric side
+does not see, so a read that meets the acceptance of an EOE word on the
+same link returns either the ID held before that word or the word's own ID.
 
 Resets
 ------
