@@ -205,6 +205,7 @@ model:
 include scripts/checks.mk
 include flow/handoff.mk
 include formal/mutants/mutants.mk
+include eco/eco.mk
 
 # Whole sign-off: both levels to GDS, the sign-off command on each level, and
 # the project's own checks. The tile's sign-off runs beside the top's flow.

@@ -44,10 +44,15 @@ handoff_session = echo "handoff: $(strip $(2))"; \
   $(3) $(4) > $(HANDOFF_WORK)/$(1).log 2>&1 || \
   { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; };
 
+# layouts of each level; a later include may point the top at another
+# variant of its flow
+HANDOFF_TOP_RESULTS ?= $(call results,ness_tf)
+handoff_results = $(if $(filter ness_tf,$(1)),$(HANDOFF_TOP_RESULTS),$(call results,$(1)))
+
 # settings of each kind of session: $(1) level, $(2) corner, $(3) mode
 handoff_common = DESIGN=$(1) CORNER=$(2) LIBS="$(call handoff_libs,$(1),$(2))" \
-  ODB=$(call results,$(1))/6_final.odb WORK=$(HANDOFF_WORK)/$(1)
-handoff_extract_settings = DESIGN=$(1) DEF=$(call results,$(1))/6_final.def \
+  ODB=$(call handoff_results,$(1))/6_final.odb WORK=$(HANDOFF_WORK)/$(1)
+handoff_extract_settings = DESIGN=$(1) DEF=$(call handoff_results,$(1))/6_final.def \
   LEFS="$(PLATFORM_LEFS) $(if $(filter ness_tf,$(1)),$(BUILD)/tf_tile/views/tf_tile.lef)" \
   RULES=$(HANDOFF_RULES) RC=$(WIRE_RC) CORNERS="$(HANDOFF_CORNERS)" OUT=$(HANDOFF_DIR)/$(1)
 handoff_view_settings = $(handoff_common) SDC=constraints/$(1)/func.sdc \
@@ -67,8 +72,8 @@ handoff_sdc_check_settings = $(handoff_common) MODE=$(3) SPEF=$(HANDOFF_DIR)/$(1
 # of a mode goes first, since the slow one takes the -min delays from it.
 handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1); \
   echo "handoff: $(1) layout and netlist"; \
-  cp $(call results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds || exit 1; \
-  cp $(call results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v || exit 1; \
+  cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds || exit 1; \
+  cp $(call handoff_results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v || exit 1; \
   $(call handoff_session,$(1)/extract,$(1) parasitics,$(call handoff_extract_settings,$(1)), \
     $(HANDOFF_EXTRACT_CMD) flow/scripts/extract_routed.tcl) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1)/views_$(corner), \
@@ -92,7 +97,7 @@ handoff_compare = echo "handoff: $(strip $(2))"; rm -f $(6); \
 # layout: $(1) level
 handoff_abstract_check = echo "handoff: $(1) abstract against the routed layout"; \
   python3 scripts/lef_abstract_check.py --lef $(HANDOFF_DIR)/$(1)/$(1).lef \
-    --def $(call results,$(1))/6_final.def --macro $(1) || status=1;
+    --def $(call handoff_results,$(1))/6_final.def --macro $(1) || status=1;
 
 # Time each Liberty view in a wrapper against the routed block at its corner,
 # and each hand-off constraint file against the project's own at the slow
