@@ -9,7 +9,8 @@ import sys
 from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_reader import REPEATER, SEQUENTIAL, Design, InputError, Library, latest_def, platform_lefs
+from layout_reader import (REPEATER, SEQUENTIAL, Design, InputError, Library, flow_variant, latest_def, platform_lefs,
+                           results_folder, variant_folder)
 
 TILE_MASTER = "tf_tile"
 MODES = ("func", "shift")
@@ -353,6 +354,17 @@ def read_figures(path, sources):
         lines = log.read().splitlines()
     if not lines or lines[-1].strip() != "BENCH PASS":
         return {}, f"the latency bench log {path} does not end in BENCH PASS"
+
+    # check that the bench ran on these sources, since another design's log
+    # can lie in the same folder
+    listed = os.path.join(os.path.dirname(path), "files.f")
+    if not os.path.isfile(listed):
+        return {}, f"no file list {listed} beside the latency bench log"
+    with open(listed) as files:
+        used = {os.path.normpath(line.strip()) for line in files if line.strip()}
+    other = [source for source in sources if os.path.normpath(source) not in used]
+    if other:
+        return {}, f"the latency bench log {path} is not of {other[0]}"
     figures = {}
     for line in lines:
         if line.startswith("FIGURE"):
@@ -494,14 +506,23 @@ def main():
     parser.add_argument("--tile-def")
     parser.add_argument("--tile-lef", default="build/tf_tile/views/tf_tile.lef")
     parser.add_argument("--lef", action="append", help="technology, cell and SRAM LEF; default the platform's")
-    parser.add_argument("--latency-log", default="build/tb/latency/latency.log")
-    parser.add_argument("--flat-timing", default="build/own/flat_timing")
+    parser.add_argument("--variant", help="the top's flow variant; default FLOW_VARIANT, else base")
+    parser.add_argument("--design", help="the top's description; default TOP_DESIGN, else designs/ness_tf.json")
+    parser.add_argument("--latency-log", help="default build/tb/latency/latency.log, or build/tb_VARIANT/...")
+    parser.add_argument("--flat-timing", help="default build/own/flat_timing, or build/own_VARIANT/flat_timing")
+    parser.add_argument("--require-figures", action="store_true",
+                        help="fail when a cycle count or a routed slack is not measured")
     options = parser.parse_args()
+    variant = flow_variant(options.variant)
+    design_path = options.design or os.environ.get("TOP_DESIGN") or "designs/ness_tf.json"
+    latency_log = options.latency_log or os.path.join(variant_folder("build/tb", variant), "latency", "latency.log")
+    flat_folder = options.flat_timing or os.path.join(variant_folder("build/own", variant), "flat_timing")
+    print(f"bus_plan: variant {variant} of the top, description {design_path}")
 
     missing = []
 
     # read the layouts
-    top_def = options.top_def or latest_def("ness_tf")
+    top_def = options.top_def or latest_def("ness_tf", variant=variant)
     tile_def = options.tile_def or latest_def("tf_tile")
     library = Library((options.lef or platform_lefs()) + [options.tile_lef])
     print(f"bus_plan: reading {top_def}")
@@ -513,20 +534,26 @@ def main():
         print("bus_plan: note: the top is not routed, so no layer is known")
 
     # read the bench figures and the flat timing
-    with open("designs/ness_tf.json") as design:
-        sources = json.load(design)["files"] + ["tb/ness_tf_latency_tb.sv"]
-    print(f"bus_plan: reading {options.latency_log}")
-    figures, figure_reason = read_figures(options.latency_log, sources)
+    with open(design_path) as design:
+        description = json.load(design)
+    bench = os.path.join(os.path.dirname(description["bench"]["files"][0]), "ness_tf_latency_tb.sv")
+    sources = description["files"] + [bench]
+    print(f"bus_plan: reading {latency_log}")
+    figures, figure_reason = read_figures(latency_log, sources)
     if figures is None:
         print(f"bus_plan: note: no cycle count, {figure_reason}")
+        if options.require_figures:
+            missing.append(f"every cycle count: {figure_reason}")
     elif figure_reason:
         missing.append(f"every cycle count: {figure_reason}; run scripts/run_latency_bench.sh again")
-    layouts = {stage: [f"build/{level}/results/asap7/{level}/base/{name}" for level in ("tf_tile", "ness_tf")]
+    layouts = {stage: [os.path.join(results_folder(level, variant), name) for level in ("tf_tile", "ness_tf")]
                for stage, name in (("routed", "6_final.def"), ("placed", "3_place.def"))}
-    stage, slacks, slack_problem = read_flat_timing(options.flat_timing, layouts)
+    stage, slacks, slack_problem = read_flat_timing(flat_folder, layouts)
     print(f"bus_plan: flat timing {stage or 'not run'}")
     if stage and slack_problem:
         missing.append(f"every slack: {slack_problem}; run flat timing again")
+    elif options.require_figures and stage != "routed":
+        missing.append(f"every slack: {slack_problem or 'flat timing has not run on the routed levels'}")
 
     # find tile pins that pass through the tile
     passing = feedthroughs(tile_layout)

@@ -10,14 +10,20 @@ if [ "${1:-}" = "--rtl-only" ]; then
   rtl_only=1
 fi
 
-build=build/verif/reset_x
-tile_netlist=${TILE_NETLIST:-build/tf_tile/results/asap7/tf_tile/base/1_2_yosys.v}
-top_netlist=${TOP_NETLIST:-build/ness_tf/results/asap7/ness_tf/base/1_2_yosys.v}
+if ! problem=$(check_variant); then
+  echo "reset x: FAILED, $problem"
+  exit 1
+fi
+build=$(variant_folder build/verif)/reset_x
+benches=$(bench_folder "$top_design") || { echo "reset x: FAILED, no bench in $top_design"; exit 1; }
+tile_netlist=${TILE_NETLIST:-$(results_folder tf_tile)/1_2_yosys.v}
+top_netlist=${TOP_NETLIST:-$(results_folder ness_tf)/1_2_yosys.v}
 mkdir -p "$build"
 passed=0
 failed=0
+echo "reset x: variant $flow_variant, RTL of $top_design, outputs in $build"
 
-# Note a netlist that is older than the RTL of its level: netlist, level
+# Note a netlist that is older than its RTL: netlist, level or description
 note_age() {
   local file
   for file in $(design_files "$2"); do
@@ -30,10 +36,21 @@ note_age() {
 
 # Run one bench on the file list of its name: name, bench top
 run() {
-  local name=$1 top=$2 gates=() status
+  local name=$1 top=$2 gates=() status file
   if [[ $name == *netlist* ]]; then
     gates=(--gates)
   fi
+
+  # check the file list
+  while read -r file; do
+    if [ ! -f "$file" ]; then
+      echo "reset x: $name FAILED, no $file"
+      failed=$((failed + 1))
+      return
+    fi
+  done < "$build/$name.f"
+
+  # simulate
   echo "reset x: $name, log in $build/$name.log, simulator messages in $build/$name.err"
   tools/simulate.sh "${gates[@]}" "$build/$name.f" "$top" > "$build/$name.log" 2> "$build/$name.err"
   status=$?
@@ -49,9 +66,9 @@ run() {
 }
 
 # RTL of both levels
-{ design_files ness_tf; memory_models; gate_model; echo tb/ness_tf_reset_tb.sv; } > "$build/top_rtl.f"
+{ design_files "$top_design"; memory_models; gate_model; echo "$benches/ness_tf_reset_tb.sv"; } > "$build/top_rtl.f"
 run top_rtl ness_tf_reset_tb
-{ design_files tf_tile; memory_models; gate_model; echo tb/tf_tile_reset_tb.sv; } > "$build/tile_rtl.f"
+{ design_files tf_tile; memory_models; gate_model; echo "$benches/tf_tile_reset_tb.sv"; } > "$build/tile_rtl.f"
 run tile_rtl tf_tile_reset_tb
 
 # Synthesized netlists with the kit's cell models. The top's netlist holds
@@ -65,15 +82,16 @@ if [ $rtl_only -eq 0 ]; then
     failed=$((failed + 1))
   else
     note_age "$tile_netlist" tf_tile
-    { cat "$build/cells.f"; memory_models; echo "$tile_netlist"; echo tb/tf_tile_reset_tb.sv; } > "$build/tile_netlist.f"
+    { cat "$build/cells.f"; memory_models; echo "$tile_netlist"; echo "$benches/tf_tile_reset_tb.sv"; } \
+      > "$build/tile_netlist.f"
     run tile_netlist tf_tile_reset_tb
     if [ ! -f "$top_netlist" ]; then
       echo "reset x: no top netlist at $top_netlist"
       failed=$((failed + 1))
     else
-      note_age "$top_netlist" ness_tf
-      { cat "$build/cells.f"; memory_models; echo "$tile_netlist"; echo "$top_netlist"; echo tb/ness_tf_reset_tb.sv; } \
-        > "$build/top_netlist.f"
+      note_age "$top_netlist" "$top_design"
+      { cat "$build/cells.f"; memory_models; echo "$tile_netlist"; echo "$top_netlist"
+        echo "$benches/ness_tf_reset_tb.sv"; } > "$build/top_netlist.f"
       run top_netlist ness_tf_reset_tb
     fi
   fi

@@ -8,7 +8,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_reader import FILL, ORIENTATIONS, PHYSICAL_ONLY, Design, InputError, Library, platform_lefs
+from layout_reader import (FILL, ORIENTATIONS, PHYSICAL_ONLY, Design, InputError, Library, flow_variant, platform_lefs,
+                           results_folder, variant_folder)
 import scan_chains
 
 UTILIZATION_PCT = 56.0
@@ -84,13 +85,14 @@ class Layouts:
         self.top_work = os.environ.get("TOP_WORK") or "build/ness_tf"
         self.tile_signoff = os.environ.get("TILE_SIGNOFF") or "build/signoff/tf_tile"
         self.top_signoff = os.environ.get("TOP_SIGNOFF") or "build/signoff/ness_tf"
+        self.variant = options.variant
         self.stage = options.stage
         self.tile_def = options.tile_def or self.latest_def(self.tile_work, "tf_tile")
         self.top_def = options.top_def or self.latest_def(self.top_work, "ness_tf")
         self.tile_lef = options.tile_lef or os.path.join(self.tile_work, "views", "tf_tile.lef")
 
     def results(self, work, level):
-        return os.path.join(work, "results", "asap7", level, "base")
+        return results_folder(level, self.variant, work)
 
     def latest_def(self, work, level):
         names = {"final": ["6_final.def"], "place": ["3_place.def"]}.get(self.stage, ["6_final.def", "3_place.def"])
@@ -453,10 +455,15 @@ def main():
     parser.add_argument("--top-def")
     parser.add_argument("--tile-lef", help="the tile's abstract; default in the tile's views")
     parser.add_argument("--lef", action="append", help="technology, cell and SRAM LEF; default the platform's")
-    parser.add_argument("--clock-reports", default="build/own/targets",
-                        help="folder of the clock tree reports, LEVEL_CORNER.rpt")
-    parser.add_argument("--table", default="build/own/targets/targets.txt")
+    parser.add_argument("--variant", help="the top's flow variant; default FLOW_VARIANT, else base")
+    parser.add_argument("--clock-reports", help="folder of the clock tree reports, LEVEL_CORNER.rpt; "
+                                                "default build/own/targets, or build/own_VARIANT/targets")
+    parser.add_argument("--table", help="default targets.txt in the clock reports' default folder")
     options = parser.parse_args()
+    options.variant = flow_variant(options.variant)
+    targets = os.path.join(variant_folder("build/own", options.variant), "targets")
+    options.clock_reports = options.clock_reports or targets
+    options.table = options.table or os.path.join(targets, "targets.txt")
     layouts = Layouts(options)
 
     # drop the last table, so that none outlives a failed run
@@ -464,6 +471,7 @@ def main():
         os.remove(options.table)
 
     # read the layouts
+    print(f"check_targets: variant {layouts.variant} of the top")
     print(f"check_targets: tile {layouts.tile_def}")
     print(f"check_targets: top  {layouts.top_def}")
     try:

@@ -1,8 +1,14 @@
 # Project checks beside sign-off
 
-OWN_DIR   = $(BUILD)/own
+# The top's flow variant and its description. Each variant but base writes
+# into folders of its own, so that two tops' results stay apart.
+FLOW_VARIANT ?= base
+TOP_DESIGN   ?= designs/ness_tf.json
+variant_folder = $(if $(filter base,$(FLOW_VARIANT)),$(1),$(1)_$(FLOW_VARIANT))
+
+OWN_DIR   = $(call variant_folder,$(BUILD)/own)
 FLAT_DIR  = $(OWN_DIR)/flat_timing
-LATENCY_LOG = $(BUILD)/tb/latency/latency.log
+LATENCY_LOG = $(call variant_folder,$(BUILD)/tb)/latency/latency.log
 TILE_VIEW_LEF = $(BUILD)/tf_tile/views/tf_tile.lef
 
 # libraries of each corner, three threshold flavours and the SRAMs
@@ -43,6 +49,7 @@ flat-timing:
 # flat timing on the placed levels, with parasitics estimated from placement
 # and ideal clocks
 PLACED_DIR = $(FLAT_DIR)/placed
+TOP_RESULTS = $(BUILD)/ness_tf/results/asap7/ness_tf/$(FLOW_VARIANT)
 placed_levels = TOP_NETLIST=$(PLACED_DIR)/ness_tf.v TOP_SPEF=$(PLACED_DIR)/ness_tf.spef \
   TILE_NETLIST=$(PLACED_DIR)/tf_tile.v TILE_SPEF=$(PLACED_DIR)/tf_tile.spef
 
@@ -52,7 +59,7 @@ flat-timing-placed:
 	@rm -f $(PLACED_DIR)/*.rpt
 	LEFS="$(PLATFORM_LEFS)" LIBS="$(slow_LIBS)" RC=$(WIRE_RC) DEF=$(call results,tf_tile)/3_place.def \
 	  NETLIST=$(PLACED_DIR)/tf_tile.v SPEF=$(PLACED_DIR)/tf_tile.spef $(PNR_CMD) scripts/placed_parasitics.tcl
-	LEFS="$(PLATFORM_LEFS) $(TILE_VIEW_LEF)" LIBS="$(slow_LIBS)" RC=$(WIRE_RC) DEF=$(call results,ness_tf)/3_place.def \
+	LEFS="$(PLATFORM_LEFS) $(TILE_VIEW_LEF)" LIBS="$(slow_LIBS)" RC=$(WIRE_RC) DEF=$(TOP_RESULTS)/3_place.def \
 	  NETLIST=$(PLACED_DIR)/ness_tf.v SPEF=$(PLACED_DIR)/ness_tf.spef $(PNR_CMD) scripts/placed_parasitics.tcl
 	@$(call flat_all,$(PLACED_DIR),placed_levels,ESTIMATED_PARASITICS=1 IDEAL_CLOCKS=1)
 
@@ -89,11 +96,13 @@ check-targets:
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/*.rpt
 	@status=0; $(foreach level,tf_tile ness_tf flat,$(foreach corner,slow fast,$(call clock_run,$(level),$(corner)))) \
-	python3 scripts/check_targets.py --stage final $(addprefix --lef ,$(PLATFORM_LEFS)) --clock-reports $(TARGETS_DIR) \
-	  --table $(TARGETS_DIR)/targets.txt || status=1; exit $$status
+	python3 scripts/check_targets.py --stage final --variant $(FLOW_VARIANT) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	  --clock-reports $(TARGETS_DIR) --table $(TARGETS_DIR)/targets.txt || status=1; exit $$status
 
 # bus plan table, from the layouts, the latency bench and flat timing
+BUS_PLAN_FLAGS ?=
+
 .PHONY: bus-plan
 bus-plan:
-	python3 scripts/bus_plan.py --tile-lef $(TILE_VIEW_LEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	  --latency-log $(LATENCY_LOG) --flat-timing $(FLAT_DIR)
+	python3 scripts/bus_plan.py --variant $(FLOW_VARIANT) --design $(TOP_DESIGN) --tile-lef $(TILE_VIEW_LEF) \
+	  $(addprefix --lef ,$(PLATFORM_LEFS)) --latency-log $(LATENCY_LOG) --flat-timing $(FLAT_DIR) $(BUS_PLAN_FLAGS)

@@ -338,9 +338,29 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
-def latest_def(level, stage="latest"):
+def flow_variant(name=None):
+    """The top's flow variant, by default from FLOW_VARIANT, else base."""
+    variant = name or os.environ.get("FLOW_VARIANT") or "base"
+    if not re.fullmatch(r"[A-Za-z0-9_]+", variant):
+        raise InputError(f"flow variant '{variant}' is not a plain name")
+    return variant
+
+
+def variant_folder(folder, variant):
+    """A folder of outputs for a variant: base keeps the plain name, any other adds its own."""
+    return folder if variant == "base" else f"{folder}_{variant}"
+
+
+def results_folder(level, variant="base", work=None):
+    """The flow's results of a level. The tile has the base variant only."""
+    if level != "ness_tf":
+        variant = "base"
+    return os.path.join(work or f"build/{level}", "results", "asap7", level, variant)
+
+
+def latest_def(level, stage="latest", variant="base"):
     """The level's final DEF, else its placed one, from the flow's results."""
-    results = f"build/{level}/results/asap7/{level}/base"
+    results = results_folder(level, variant)
     names = {"final": ["6_final.def"], "place": ["3_place.def"]}.get(stage, ["6_final.def", "3_place.def"])
     for name in names:
         path = os.path.join(results, name)

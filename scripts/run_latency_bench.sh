@@ -4,18 +4,27 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/tb/latency
+source scripts/sim_files.sh
+if ! problem=$(check_variant); then
+  echo "latency bench: FAILED, $problem"
+  exit 1
+fi
+build=$(variant_folder build/tb)/latency
+benches=$(bench_folder "$top_design")
 mkdir -p "$build"
 
 # list the design, the memory models, the clock gate cell and the bench
-echo "latency bench: collecting sources"
+echo "latency bench: collecting sources of $top_design, outputs in $build"
 {
-  python3 -c 'import json; print("\n".join(json.load(open("designs/ness_tf.json"))["files"]))'
+  design_files "$top_design"
   echo sim/fakeram_256x64.v
   echo sim/fakeram7_64x256.v
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  echo tb/ness_tf_latency_tb.sv
+  echo "$benches/ness_tf_latency_tb.sv"
 } > "$build/files.f"
+while read -r file; do
+  [ -f "$file" ] || { echo "latency bench: FAILED, no $file"; exit 1; }
+done < "$build/files.f"
 
 # run it
 echo "latency bench: simulating, log in $build/latency.log, simulator messages in $build/latency.err"

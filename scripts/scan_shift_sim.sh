@@ -5,16 +5,23 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 source scripts/sim_files.sh
 
-build=build/verif/scan
+if ! problem=$(check_variant); then
+  echo "scan: FAILED, $problem"
+  exit 1
+fi
+build=$(variant_folder build/verif)/scan
+benches=$(bench_folder "$top_design") || { echo "scan: FAILED, no bench in $top_design"; exit 1; }
 levels=${*:-tf_tile ness_tf}
 mkdir -p "$build"
+echo "scan: variant $flow_variant, benches in $benches, outputs in $build"
 
 # Return the latest stitched layout of a level
 layout() {
-  local stage
+  local stage results
+  results=$(results_folder "$1")
   for stage in 6_final 5_route 4_cts 3_place; do
-    if [ -f "build/$1/results/asap7/$1/base/$stage.def" ]; then
-      echo "build/$1/results/asap7/$1/base/$stage.def"
+    if [ -f "$results/$stage.def" ]; then
+      echo "$results/$stage.def"
       return
     fi
   done
@@ -41,7 +48,7 @@ check_level() {
   local level=$1 source=$2 bench=$3 lefs plusargs=() chain length inverted status
   shift 3
   if [ -z "$source" ] || [ ! -f "$source" ]; then
-    echo "scan $level: FAILED, no stitched layout"
+    echo "scan $level: FAILED, no stitched layout ${source:-in $(results_folder "$level")}"
     return 1
   fi
 
@@ -70,8 +77,8 @@ check_level() {
     memory_models
     echo "$build/tf_tile.v"
     [ "$level" = ness_tf ] && echo "$build/ness_tf.v"
-    echo tb/scan_shift_check.sv
-    echo "tb/$bench.sv"
+    echo "$benches/scan_shift_check.sv"
+    echo "$benches/$bench.sv"
   } > "$build/$level.f"
   echo "scan $level: shifting, log in $build/$level.log, simulator messages in $build/$level.err"
   tools/simulate.sh --gates "$build/$level.f" "$bench" "${plusargs[@]}" > "$build/$level.log" 2> "$build/$level.err"

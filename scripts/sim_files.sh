@@ -3,9 +3,50 @@
 kit_verilog=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 kit_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 
-# Print the RTL files of a level
+# The top's flow variant and the description of its RTL. The tile has the
+# base variant only.
+flow_variant=${FLOW_VARIANT:-base}
+top_design=${TOP_DESIGN:-designs/ness_tf.json}
+
+# Print the RTL files of a level's name or of a description file
 design_files() {
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$1.json"
+  local design=$1
+  [[ $design == *.json ]] || design=designs/$1.json
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
+}
+
+# Print the folder of a description's benches, which is that of its own bench
+bench_folder() {
+  python3 -c 'import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))["bench"]["files"][0]))' "$1"
+}
+
+# Check the variant's name and the description, and print what is wrong
+check_variant() {
+  if ! [[ $flow_variant =~ ^[A-Za-z0-9_]+$ ]]; then
+    echo "flow variant '$flow_variant' is not a plain name"
+    return 1
+  fi
+  if [ ! -f "$top_design" ]; then
+    echo "no design description $top_design"
+    return 1
+  fi
+}
+
+# Print a folder of outputs for the variant. Base keeps the plain name, and
+# any other variant adds its own.
+variant_folder() {
+  if [ "$flow_variant" = base ]; then
+    echo "$1"
+  else
+    echo "$1_$flow_variant"
+  fi
+}
+
+# Print the results folder of a level, in the variant for the top
+results_folder() {
+  local variant=base
+  [ "$1" = ness_tf ] && variant=$flow_variant
+  echo "build/$1/results/asap7/$1/$variant"
 }
 
 # Print the memory models
