@@ -35,11 +35,11 @@ eco_flow      = $(call flow,ness_tf) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RESULTS   = $(BUILD)/ness_tf/results/asap7/ness_tf/$(ECO_VARIANT)
 ECO_REPORTS   = $(BUILD)/ness_tf/reports/asap7/ness_tf/$(ECO_VARIANT)
 ECO_RTL_FILES = $(call design_files,eco/ness_tf_eco1.json)
-ECO_SCRIPTS   = $(addprefix eco/,flow.mk eco.tcl patch.py dump_netlist.tcl new_netlist.tcl)
+ECO_SCRIPTS   = $(addprefix eco/,flow.mk eco.tcl patch.py dump_netlist.tcl new_netlist.tcl frozen_except.py)
 
-$(eval $(call stage_key,ness_tf,eco1_synth,,$(ECO_BUILD)/src.key tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/views.key))
+$(eval $(call stage_key,ness_tf,eco1_synth,,$(ECO_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/views.key))
 $(eval $(call stage_key,ness_tf,eco1_route,eco1_synth,$(ECO_SCRIPTS) $(BUILD)/ness_tf/final.key))
-$(eval $(call stage_key,ness_tf,eco1_final,eco1_route,flow/scripts/top_final_report.tcl))
+$(eval $(call stage_key,ness_tf,eco1_final,eco1_route,flow/scripts/top_final_report.tcl eco/frozen_except.py))
 $(eval $(call stage_key,ness_tf,eco1_gds,eco1_final,$(BUILD)/tf_tile/gds.key scripts/gds_merge.py scripts/gds_duplicates.py flow/flow.mk))
 
 $(BUILD)/ness_tf/eco1_synth.key: $(ECO_BUILD)/src.done $(BUILD)/tf_tile/views.done
@@ -50,6 +50,11 @@ $(BUILD)/ness_tf/eco1_synth.done: $(BUILD)/ness_tf/eco1_synth.key
 	$(eco_flow) RTL_FILES="$(ECO_RTL_FILES)" do-netlist
 	@touch $@
 
+# The frozen check's exceptions are committed, and each ECO run checks
+# that they are those of its own result.
+ECO_WORK_DIR = $(BUILD)/ness_tf/objects/asap7/ness_tf/$(ECO_VARIANT)/eco
+ECO_EXCEPT   = signoff/ness_tf_eco1.except.toml
+
 $(BUILD)/ness_tf/eco1_route.done: $(BUILD)/ness_tf/eco1_route.key
 	$(eco_flow) -f $(PROJECT_DIR)/eco/flow.mk do-eco-netlist do-eco
 	@test ! -s $(ECO_REPORTS)/5_route_drc.rpt || \
@@ -58,6 +63,12 @@ $(BUILD)/ness_tf/eco1_route.done: $(BUILD)/ness_tf/eco1_route.key
 
 $(BUILD)/ness_tf/eco1_final.done: $(BUILD)/ness_tf/eco1_final.key
 	$(eco_flow) $(FINAL_TARGETS)
+	python3 eco/frozen_except.py --removed $(ECO_WORK_DIR)/removed_cells.txt \
+	  --flops $(ECO_WORK_DIR)/added_flops.txt --rerouted $(ECO_WORK_DIR)/rerouted_nets_first.txt \
+	  --start $(call results,ness_tf)/6_final.def --final $(ECO_RESULTS)/6_final.def \
+	  --out $(ECO_BUILD)/frozen_except.toml
+	@cmp -s $(ECO_BUILD)/frozen_except.toml $(ECO_EXCEPT) || \
+	  { echo "eco: $(ECO_EXCEPT) is not that of this ECO, see $(ECO_BUILD)/frozen_except.toml"; exit 1; }
 	@touch $@
 
 $(BUILD)/ness_tf/eco1_gds.done: $(BUILD)/ness_tf/eco1_gds.key
@@ -73,3 +84,9 @@ eco-gds: $(BUILD)/ness_tf/eco1_gds.done
 # The hand-off of release 1.1 carries the ECO's top beside the tile.
 HANDOFF_TOP_RESULTS = $(ECO_RESULTS)
 handoff: eco-gds
+
+# Sign-off of the ECO's top, after the tile's
+.PHONY: signoff-eco
+signoff-eco: eco-gds signoff-tile
+	signoff run signoff/ness_tf_eco1.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ness_tf_eco1.log
+include eco/checks.mk

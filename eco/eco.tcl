@@ -10,7 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 set work $::env(ECO_WORK)
 file mkdir $work
 
-# Connections of every signal net, to find the nets that the patch changes
+# Pins of every signal net, by master, place and orientation, to find the
+# nets that the patch changes. A flop put in the place of one of the same
+# master leaves the wires of its clock and scan nets as they were.
 proc net_pins {} {
   global block
   set pins {}
@@ -18,7 +20,8 @@ proc net_pins {} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      lappend names "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend names [$bterm getName]
@@ -102,11 +105,16 @@ proc eco_disconnect {inst pin} {
   set cell [$block findInst $inst]
   eco_edit $cell { [$cell findITerm $pin] disconnect }
 }
-proc eco_place {inst x y} {
+proc eco_place {inst x y orient} {
   global block
   set found [$block findInst $inst]
+  $found setOrient $orient
   $found setLocation $x $y
   $found setPlacementStatus PLACED
+}
+proc eco_hold {inst} {
+  global block
+  [$block findInst $inst] setPlacementStatus FIRM
 }
 proc eco_remove {inst} {
   global block
@@ -166,6 +174,14 @@ proc place_new {} {
   }
   check_placement
 }
+
+# Let the flops in the places of removed ones be placed again by nothing
+proc release_held_flops {} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  }
+}
 place_new
 
 # Repair slew, load and fanout of the new nets alone, with every other cell
@@ -201,29 +217,46 @@ repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $
 hold_old_cells 0
 place_new
 
-# Take out the wires of every net whose pins changed, and route them
+# Route the nets whose pins changed on M2 to M6. The router also moves the
+# wires of regular nets that it does not route, the M7 wraps and clock
+# trunks among them, so every other net with wires on V6 or above is made
+# special for the route: the router then takes its wires as they are.
+proc hold_net {net} {
+  $net setSpecial
+  return $net
+}
+
 proc route_changed {label} {
   global block before work
   set after [net_pins]
   set rerouted {}
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
       lappend rerouted $name
-      set wire [[$block findNet $name] getWire]
+      set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+    } elseif {[$net getWire] ne "NULL" && [upper_net [$net getWire]]} {
+      lappend held $net [hold_net $net]
     }
   }
-  puts "eco: $label, wires of [llength $rerouted] nets taken out"
+  puts "eco: $label, wires of [llength $rerouted] nets taken out, [expr {[llength $held] / 2}] nets held"
   set channel [open $work/rerouted_nets_$label.txt w]
   puts $channel [join [lsort $rerouted] \n]
   close $channel
-  global_route -end_incremental
 
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_MAX_LAYER)
+  global_route -end_incremental
   set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  foreach {net swire} $held {
+    $net clearSpecial
+  }
   if {![file exists $drc_report]} {
     error "eco: the router wrote no $drc_report"
   }
@@ -237,7 +270,89 @@ proc route_changed {label} {
   }
   set before $after
 }
-# Count what changed
+# Move each added flop that the placer put under the M1 or M2 wires of a
+# net that the route holds to the nearest free place that no such wire
+# crosses. Flops have M2 shapes of their own, and the held wires can't move.
+proc clear_flops {} {
+  global block start_insts
+  set window 40000
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set box [$inst getBBox]
+    set cx [$box xMin]
+    set cy [$box yMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+
+    # Gather what stands near it
+    set blocked {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      if {abs([$obox xMin] - $cx) > $window || abs([$obox yMin] - $cy) > $window} continue
+      lappend blocked [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![upper_net $wire]} continue
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          if {[[$via getBottomLayer] getRoutingLevel] > 2} continue
+        } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+          continue
+        }
+        if {abs([$shape xMin] - $cx) > $window || abs([$shape yMin] - $cy) > $window} continue
+        lappend blocked [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+
+    # Try the sites of the rows around it, nearest first
+    set candidates {}
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {abs([$rbox yMin] - $cy) > 6 * $height} continue
+      set step [$row getSpacing]
+      for {set x [$rbox xMin]} {$x + $width <= [$rbox xMax]} {incr x $step} {
+        if {abs($x - $cx) > 60 * $step} continue
+        lappend candidates [list [expr {abs($x - $cx) + abs([$rbox yMin] - $cy)}] $x [$rbox yMin] [$row getOrient]]
+      }
+    }
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance x y orient
+      set free 1
+      foreach item $blocked {
+        lassign $item x1 y1 x2 y2
+        if {$x1 < $x + $width && $x2 > $x && $y1 < $y + $height && $y2 > $y} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        puts [format "eco: %s placed clear of held wires, %.2f um from the placer's place" [$inst getName] \
+          [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "eco: no free place clear of held wires near [$inst getName]"
+    }
+  }
+}
+clear_flops
+check_placement
+# Count what changed, and list the removed cells and added flops
 set added 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -254,7 +369,20 @@ puts "eco: $added cells added, $gone removed, $moved moved"
 if {$moved} {
   error "eco: $moved unchanged cells moved"
 }
+set channel [open $work/removed_cells.txt w]
+dict for {name location} $start_insts {
+  if {[$block findInst $name] eq "NULL"} { puts $channel $name }
+}
+close $channel
+set channel [open $work/added_flops.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
 
+release_held_flops
 route_changed first
 
 # Extract the layout as it stands, and give each corner the result.

@@ -2,6 +2,7 @@
 
 export ECO_SETUP_MARGIN ?= 10
 export ECO_HOLD_MARGIN  ?= 15
+export ECO_MAX_LAYER    ?= M6
 export ECO_START        ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb
 export ECO_WORK          = $(OBJECTS_DIR)/eco
 export ECO_NEW_NETLIST   = $(ECO_WORK)/new_netlist.txt

@@ -259,6 +259,7 @@ class Netlist:
     def __init__(self, path, library):
         self.ports = {}
         self.insts = {}
+        self.orients = {}
         self.pins = defaultdict(dict)
         self.driver = {}
         self.loads = defaultdict(list)
@@ -277,6 +278,7 @@ class Netlist:
                 elif fields[0] == "I":
                     name, master, x, y, status = fields[1:6]
                     self.insts[name] = (master, int(x), int(y), status)
+                    self.orients[name] = fields[6] if len(fields) > 6 else "R0"
                 elif fields[0] == "C":
                     inst, pin, direction, net = fields[1:5]
                     self.pins[inst][pin] = net
@@ -476,6 +478,8 @@ def main():
             continue
         routed_by_value[value].append(net)
 
+    port_nets = {net for _, net in routed.ports.values()}
+
     def location(inst):
         _, x, y, _ = routed.insts[inst]
         return x, y
@@ -522,11 +526,15 @@ def main():
         boundary = inst == "port" or new.is_boundary(inst)
 
         # Reuse the nearest routed net of the same value
+        # Nets on a port come last, so that a port keeps its buffer as its
+        # only load
         def distance(candidate):
+            if candidate in port_nets:
+                return (1, 0)
             place = net_location(candidate)
             if place is None or near is None:
-                return 0
-            return abs(place[0] - near[0]) + abs(place[1] - near[1])
+                return (0, 0)
+            return (0, abs(place[0] - near[0]) + abs(place[1] - near[1]))
 
         candidates = routed_by_value.get(new_values.get(net, 0))
         if candidates and not (boundary and inst != "port" and register_key(inst) in added):
@@ -581,25 +589,11 @@ def main():
                     anchors[name].append(place)
         return new_nets[net]
 
-    # New registers first, so that cones can read them
-    scan_replacements = {}
-    for key in added:
-        inst = new_registers[key]
-        master = new.insts[inst][0]
-        match = re.match(r"DFFHQNx([123])_ASAP7_75t_(\w+)$", master)
-        if not match:
-            raise SystemExit(f"patch: added register {inst} is a {master}, not a plain flop")
-        scan_master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
-        edits.append(("cell", inst, scan_master))
-        out_net = fresh("n")
-        edits.append(("net", out_net))
-        edits.append(("connect", inst, "QN", out_net))
-        new_nets[new.pins[inst]["QN"]] = out_net
-
     # Pair each removed register with an added one of the same group, whose
     # place in the scan chain it then takes
     def group(key):
         return re.sub(r"\.[^.]*$", "", key)
+    scan_replacements = {}
     free_removed = list(removed)
     for key in added:
         for old in free_removed:
@@ -607,6 +601,34 @@ def main():
                 scan_replacements[key] = old
                 free_removed.remove(old)
                 break
+
+    # New registers first, so that cones can read them. One that takes the
+    # place of a removed flop takes its master too, threshold and all.
+    scan_masters = {}
+    for key in added:
+        inst = new_registers[key]
+        master = new.insts[inst][0]
+        match = re.match(r"DFFHQNx([123])_ASAP7_75t_(\w+)$", master)
+        if not match:
+            raise SystemExit(f"patch: added register {inst} is a {master}, not a plain flop")
+        scan_master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+        if key in scan_replacements:
+            scan_master = routed.insts[routed_registers[scan_replacements[key]]][0]
+        edits.append(("cell", inst, scan_master))
+        scan_masters[key] = scan_master
+        old = scan_replacements.get(key)
+        if old is not None:
+            # Drive the removed flop's nets, its scan path among them
+            old_inst = routed_registers[old]
+            edits.append(("remove", old_inst))
+            for pin in ("QN", "CLK", "SE", "SI"):
+                edits.append(("connect", inst, pin, routed.pins[old_inst][pin]))
+            new_nets[new.pins[inst]["QN"]] = routed.pins[old_inst]["QN"]
+        else:
+            out_net = fresh("n")
+            edits.append(("net", out_net))
+            edits.append(("connect", inst, "QN", out_net))
+            new_nets[new.pins[inst]["QN"]] = out_net
 
     # Patch each changed endpoint
     for key in changed:
@@ -648,48 +670,47 @@ def main():
         edits.append(("disconnect", routed_inst, routed_pin))
         edits.append(("connect", routed_inst, routed_pin, driver_net))
 
-    # Clock, scan and placement of the added registers
+    # Clock, scan and placement of the added registers. One that takes a
+    # removed flop's place keeps it, and every other follows in its chain a
+    # flop of its group whose output goes straight to the next scan input.
     for key in added:
         inst = new_registers[key]
         old = scan_replacements.get(key)
         if old is not None:
             reference = routed_registers[old]
-        else:
-            reference = None
-            best = None
-            for other, routed_inst in routed_registers.items():
-                if group(other) == group(key) and routed.insts[routed_inst][0].startswith("SDFH"):
-                    reference = routed_inst
-                    break
-            if reference is None:
-                raise SystemExit(f"patch: no flop of the group of {inst} to copy clock and scan from")
+            edits.append(("place", inst) + location(reference) + (routed.orients[reference],))
+            if routed.insts[reference][0] == scan_masters[key]:
+                edits.append(("hold", inst))
+            continue
+        reference = None
+        for other, routed_inst in sorted(routed_registers.items()):
+            if group(other) != group(key) or not routed.insts[routed_inst][0].startswith("SDFH"):
+                continue
+            if any(pin == "SI" for _, pin in routed.loads[routed.pins[routed_inst]["QN"]]):
+                reference = routed_inst
+                break
+        if reference is None:
+            raise SystemExit(f"patch: no flop of the group of {inst} drives a scan input straight")
         pins = routed.pins[reference]
         edits.append(("connect", inst, "CLK", pins["CLK"]))
         edits.append(("connect", inst, "SE", pins["SE"]))
-        if old is not None:
-            # Take the removed flop's place in its chain
-            edits.append(("connect", inst, "SI", pins["SI"]))
-            for load, load_pin in routed.loads[pins["QN"]]:
-                if load_pin == "SI":
-                    edits.append(("disconnect", load, "SI"))
-                    edits.append(("connect", load, "SI", new_nets[new.pins[inst]["QN"]]))
-        else:
-            # Follow the reference flop in its chain
-            edits.append(("connect", inst, "SI", pins["QN"]))
-            for load, load_pin in routed.loads[pins["QN"]]:
-                if load_pin == "SI":
-                    edits.append(("disconnect", load, "SI"))
-                    edits.append(("connect", load, "SI", new_nets[new.pins[inst]["QN"]]))
-        edits.append(("place", inst) + location(reference))
+        edits.append(("connect", inst, "SI", pins["QN"]))
+        for load, load_pin in routed.loads[pins["QN"]]:
+            if load_pin == "SI":
+                edits.append(("disconnect", load, "SI"))
+                edits.append(("connect", load, "SI", new_nets[new.pins[inst]["QN"]]))
+        log(f"  {inst} follows {reference} in its scan chain")
+        edits.append(("place", inst) + location(reference) + (routed.orients[reference],))
 
     # Place each new gate at the middle of what it reads
     for name, places in anchors.items():
         x = sum(p[0] for p in places) // len(places)
         y = sum(p[1] for p in places) // len(places)
-        edits.append(("place", name, x, y))
+        edits.append(("place", name, x, y, "R0"))
 
     for key in removed:
-        edits.append(("remove", routed_registers[key]))
+        if key not in scan_replacements.values():
+            edits.append(("remove", routed_registers[key]))
 
     with open(args.out, "w") as handle:
         handle.write("# generated by eco/patch.py from the routed and the new netlist\n")
