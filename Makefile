@@ -207,12 +207,15 @@ include flow/handoff.mk
 include formal/mutants/mutants.mk
 include eco/eco.mk
 
-# Whole sign-off: both levels to GDS, the sign-off command on each level, and
-# the project's own checks. The tile's sign-off runs beside the top's flow.
-# SIGNOFF_FLAGS=--release holds both levels to the release bars.
+# Whole sign-off: both levels and the ECO's top to GDS, the sign-off command
+# on each, and the project's own checks on both tops. The tile's sign-off
+# runs beside the top's flow, and both tops' sign-offs run side by side
+# after it. SIGNOFF_FLAGS=--release holds every run to the release bars.
 # Each step runs even when an earlier one fails, and the target fails if any
 # did.
 SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TOP_JOBS  ?= $(NUM_CORES)
+SIGNOFF_ECO_JOBS  ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-tile signoff-top
@@ -227,16 +230,17 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory bus-plan || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-signoff-levels: signoff-tile signoff-top
+signoff-levels: signoff-tile signoff-top signoff-eco
 
-# The top's sign-off reads the tile's report, for the tile's power among
+# Each top's sign-off reads the tile's report, for the tile's power among
 # others, so it waits for the tile's sign-off, which keeps its verdict in a
-# file and lets the top's go on.
+# file and lets the tops' go on.
 signoff-tile: gds-tile views-tile
 	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log; \
 	  echo $$? > $(BUILD)/signoff_tf_tile.status
 
 signoff-top: gds-top signoff-tile
-	signoff run signoff/ness_tf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ness_tf.log
+	signoff run signoff/ness_tf.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ness_tf.log
