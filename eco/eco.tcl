@@ -112,9 +112,12 @@ proc eco_place {inst x y orient} {
   $found setLocation $x $y
   $found setPlacementStatus PLACED
 }
+set held_flops {}
 proc eco_hold {inst} {
-  global block
-  [$block findInst $inst] setPlacementStatus FIRM
+  global block held_flops
+  set cell [$block findInst $inst]
+  $cell setPlacementStatus FIRM
+  lappend held_flops $cell
 }
 proc eco_remove {inst} {
   global block
@@ -175,11 +178,12 @@ proc place_new {} {
   check_placement
 }
 
-# Let the flops in the places of removed ones be placed again by nothing
+# Give the flops that the ECO held in place the status of placed cells.
+# Only those: the tiles are firm too, and stay so.
 proc release_held_flops {} {
-  global block
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  global held_flops
+  foreach inst $held_flops {
+    $inst setPlacementStatus PLACED
   }
 }
 place_new
@@ -339,6 +343,7 @@ proc clear_flops {} {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
+        lappend ::held_flops $inst
         puts [format "eco: %s placed clear of held wires, %.2f um from the placer's place" [$inst getName] \
           [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
         set placed 1
