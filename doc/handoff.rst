@@ -8,9 +8,17 @@ integration notes"). You receive the views of both levels: those of
 ``tf_tile`` to time paths through both levels. One make target writes them
 from the routed layouts. None of them is kept in the repository.
 
-The figures in this guide come from the release run of commit c224024 (run
-record 016), whose views were written by ``make handoff-views NUM_CORES=2``
-in a clean clone. That run's tile is byte for byte the tile of commit
+From release 1.1 on, ``make handoff`` writes the top's views from the layout
+of the functional ECO on the routed top (run record 019), and the tile's from
+the tile of release 1.0, which the ECO leaves as it is. On the ECO's layout
+the top's Liberty views pass the check of `Checks`_ at every
+corner, within 0.85 ps of the routed block, since the track ready inputs
+reach their registers through no full adder (run record 020). The ECO
+changes no pin, port budget or outline.
+
+The other figures in this guide come from release 1.0, whose release run of
+commit c224024 (run record 016) wrote its views by ``make handoff-views
+NUM_CORES=2`` in a clean clone. That run's tile is byte for byte the tile of commit
 d14a4fb. A few figures were measured on the layouts of d14a4fb only, and
 they are marked as such.
 
@@ -348,9 +356,28 @@ not judged.
      - +0.01
      - +0.76
      - -0.71
+   * - ness_tf, 1.1
+     - slow
+     - -0.12
+     - -0.01
+     - +0.57
+     - -0.85
+   * - ness_tf, 1.1
+     - fast
+     - -0.09
+     - +0.00
+     - +0.33
+     - -0.54
+   * - ness_tf, 1.1
+     - typical
+     - -0.10
+     - +0.00
+     - +0.76
+     - -0.71
 
-The tile has 654 judged inputs and 667 outputs, the top 189 and 199. On the
-release layout the tile passed at every corner. The top passed at the slow
+The rows marked 1.1 are the ECO's top (run record 020); the others are
+release 1.0's. The tile has 654 judged inputs and 667 outputs, the top 189
+and 199. On the release layout the tile passed at every corner. The top passed at the slow
 corner, where its largest figures were +2.82 ps at ``trk1_ready`` and +4.34
 ps at ``trk0_data[12]``, and failed at the fast and typical corners on the
 latest arrival of ``trk0_ready`` (see `Open items`_). A positive difference
@@ -450,8 +477,9 @@ Not checked
 Open items
 ----------
 
-* The timing view check of ``ness_tf`` fails on the release layout at the
-  fast and typical corners. The latest arrival that the view allows at
+* Release 1.0 only: the timing view check of ``ness_tf`` fails on the
+  release layout at the fast and typical corners. Release 1.1's top passes
+  it at every corner. The latest arrival that the view allows at
   ``trk0_ready`` differs from the routed block's by +6.17 ps (fast) and +7.33
   ps (typical), against the bound of 5 ps, so the view lets ``trk0_ready``
   arrive that much later than the block allows. At the slow corner the check

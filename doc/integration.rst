@@ -13,6 +13,30 @@ Every figure below names the run or commit that gave it, and the items
 still open are listed at the end. "Ness-TF release notes" give the sign-off
 verdict of each level.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed block with a functional ECO in the hub
+(run record 019). For you it changes two things, and nothing at the pins:
+
+* The register map gains ``LAST_EVENT0`` (0x0048) and ``LAST_EVENT1``
+  (0x004C), read-only, as "Ness-TF interface, Registers" specifies. Release
+  1.0 ends an access to either with an ERROR response, and the ``ID``
+  register reads the same in both releases, so that response is how
+  software tells them apart.
+* The top's views (layout, netlist, parasitics, timing views and
+  constraints) are written from the ECO's layout, and the tile's are those
+  of release 1.0. The top's timing views now agree with the routed block
+  within 0.85 ps at every corner, so the margin on ``trk0_ready`` that
+  release 1.0 asked for is no longer needed.
+
+Ports, pin shapes and layers, outline, supply straps, bumps, port budgets,
+the clock tree and the place of every tile are those of release 1.0, which
+the ECO's sign-off checks against the released layout (its frozen check).
+What is seen at the track links is unchanged cycle for cycle under random
+``trk0_ready`` and ``trk1_ready`` (``eco/track_trace.sh``). The figures
+below are release 1.0's except where marked.
+
 Pins
 ----
 

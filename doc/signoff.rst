@@ -34,9 +34,21 @@ from the project root:
      - ``formal/mutants/prove.sh``
      - equivalence proofs of the mutants that survive the benches, described
        in "Mutant equivalence proofs"
+   * - ``eco-checks``
+     - ``eco/checks.mk``
+     - the latency bench, the four-state reset check, the scan shift
+       simulation, flat timing, the layout targets and the bus plan on the
+       ECO's top of release 1.1, with the patched RTL and benches
+   * - (CI)
+     - ``eco/track_trace.sh``
+     - the track link ports of release 1.0's RTL and of the patched RTL,
+       cycle by cycle under the same random ready
 
-The targets are defined in ``scripts/checks.mk`` and
-``formal/mutants/mutants.mk``, which the root ``Makefile`` includes. None of them depends on a flow stage, so none starts
+The targets are defined in ``scripts/checks.mk``,
+``formal/mutants/mutants.mk`` and ``eco/checks.mk``, which the root
+``Makefile`` includes. The ECO's top is signed off with
+``signoff/ness_tf_eco1.toml``, whose frozen check compares its layout with
+release 1.0's. None of them depends on a flow stage, so none starts
 the flow: build the levels first. Each script prints its progress, exits 1
 on a miss, and fails rather than passes when a file, a report section or a
 figure that it needs is missing or cannot be read. A miss that stays open is

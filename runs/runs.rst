@@ -511,3 +511,43 @@ design area that the flow reports (with the macros).
      - n/a
      - n/a
      - 3f4f4d6 +
+   * - 019
+     - top (ECO)
+     - functional ECO to GDS, flow's final report
+     - +27.2
+     - 0
+     - +13.5
+     - n/a
+     - 0
+     - 196,972 (die)
+     - 93df671
+   * - 020
+     - tile
+     - whole sign-off, PASS (release bars)
+     - +7.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,133
+     - 98b446d
+   * - 020
+     - top
+     - whole sign-off, PASS (release bars), 1.0's layout
+     - +35.1
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 196,972 (die)
+     - 98b446d
+   * - 020
+     - top (ECO)
+     - whole sign-off, 30 passed, record failed (no row)
+     - +27.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 196,972 (die)
+     - 98b446d
