@@ -220,9 +220,10 @@ Open items of release 1.1:
 * Slow-corner setup of the top fell from +35.1 ps to +27.2 ps at
   sign-off, on a status counter path that the ECO does not change but whose
   first net gained coupling from the new wires beside it.
-* The ECO's patch takes a changed endpoint from random patterns or from
-  the solver; an endpoint that neither finds changed keeps its old cone, and
-  only the equivalence checks of the sign-off would find it. They passed.
+* The ECO's patch decides which endpoints changed and which routed nets it
+  may reuse by random patterns and by proofs of an SMT solver, on cell
+  functions that ``eco/patch.py`` reads from the Liberty files itself; the
+  sign-off's equivalence checks, which passed, are what confirm the result.
 * The bench's ``last_event`` run checks the new registers in one run of
   seven parts, with no hit reaching a tile, and a read cut off by a core
   reset is not tested.
