@@ -201,9 +201,10 @@ clean clone of 98b446d, beside the locked limits and from an empty
 
 The own checks passed on both tops but for the layout targets of the ECO's
 top, which found the eight tiles placed rather than fixed. The record's
-rows were written afterwards with ``--record`` on the same layout, and the
-ECO script now leaves the tiles fixed. Both are in later commits, and the
-whole run from such a commit, which would release 1.1, has not been made.
+rows were written afterwards with ``--record`` on the same layout
+(1f75485), and the ECO script now leaves the tiles fixed (fa4ddb6). The
+whole run from a clean clone of 1f75485 or a later commit, which would
+release 1.1, has not been made.
 Every view of the hand-off was written and every hand-off check passed.
 
 Open items of release 1.1:

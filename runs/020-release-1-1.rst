@@ -51,7 +51,8 @@ configuration must first be run with ``--record``, which cannot be combined
 with the release bars, and its rows committed. That was left out before the
 run. The rows were then written by ``signoff run signoff/ness_tf_eco1.toml
 --record --only bench,size,placement,routing,power,slack,constrained,exceptions``
-on the same layout, in the same clone after the whole run, and committed.
+on the same layout, in the same clone after the whole run (SIGNOFF PARTIAL,
+8 passed, 15 figures written), and committed in 1f75485.
 
 ===========================  ======================  ======================
 Figure                       ness_tf (release 1.0)   ness_tf_eco1 (1.1)
@@ -127,7 +128,9 @@ its SLVT share is 4.9% of cells and 2.6% of area over the tiles and the
 top.
 
 ``make signoff`` therefore ended with exit 2: the ECO's sign-off failed its
-record check and the ECO's layout targets failed the tiles' status.
+record check and the ECO's layout targets failed the tiles' status. The fix
+of the tiles' status is fa4ddb6. A whole run from a clean clone of 1f75485
+or later, with both, has not been made.
 
 Hand-off views
 --------------
