@@ -225,11 +225,6 @@ place_new
 # wires of regular nets that it does not route, the M7 wraps and clock
 # trunks among them, so every other net with wires on V6 or above is made
 # special for the route: the router then takes its wires as they are.
-proc hold_net {net} {
-  $net setSpecial
-  return $net
-}
-
 proc route_changed {label} {
   global block before work
   set after [net_pins]
@@ -245,10 +240,11 @@ proc route_changed {label} {
         odb::dbWire_destroy $wire
       }
     } elseif {[$net getWire] ne "NULL" && [upper_net [$net getWire]]} {
-      lappend held $net [hold_net $net]
+      $net setSpecial
+      lappend held $net
     }
   }
-  puts "eco: $label, wires of [llength $rerouted] nets taken out, [expr {[llength $held] / 2}] nets held"
+  puts "eco: $label, wires of [llength $rerouted] nets taken out, [llength $held] nets held"
   set channel [open $work/rerouted_nets_$label.txt w]
   puts $channel [join [lsort $rerouted] \n]
   close $channel
@@ -258,7 +254,7 @@ proc route_changed {label} {
   set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  foreach {net swire} $held {
+  foreach net $held {
     $net clearSpecial
   }
   if {![file exists $drc_report]} {

@@ -16,7 +16,6 @@ same signature. The result is a Tcl file of database edits.
 import argparse
 import gzip
 import hashlib
-import math
 import re
 import subprocess
 import sys
@@ -314,7 +313,6 @@ def seeded(key):
 
 def signatures(netlist, constants):
     values = {}
-    order = []
 
     def boundary_value(net):
         source = netlist.driver.get(net)
@@ -375,7 +373,6 @@ def signatures(netlist, constants):
             if key not in compiled:
                 compiled[key] = compile_function(function)
             values[net] = compiled[key](inputs) & MASK
-            order.append(net)
             for load in waiting.get(net, []):
                 pending[load] -= 1
                 if pending[load] == 0:
@@ -491,7 +488,6 @@ def main():
         return location(source[0])
 
     edits = []
-    created = {}
     new_nets = {}
     counter = [0]
     reused = {}
@@ -568,7 +564,6 @@ def main():
 
         # Copy the gate
         name = fresh("g")
-        created[inst] = name
         master = new.insts[inst][0]
         edits.append(("cell", name, master))
         cell = new.cell(inst)

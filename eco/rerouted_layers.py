@@ -8,29 +8,12 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from layout_reader import Design, InputError, open_text, unescape  # noqa: E402
+from layout_reader import Design, InputError, net_statements, unescape  # noqa: E402
 
 
 def wiring(path):
     """Hash of each regular net's statement in a DEF"""
-    hashes = {}
-    inside = False
-    statement = []
-    with open_text(path) as lines:
-        for line in lines:
-            stripped = line.strip()
-            if not inside:
-                if stripped.startswith("NETS "):
-                    inside = True
-                continue
-            if stripped.startswith("END NETS"):
-                break
-            statement.append(stripped)
-            if stripped.endswith(";"):
-                text = " ".join(statement)
-                statement = []
-                name = unescape(text.split()[1])
-                hashes[name] = hashlib.sha1(text.encode()).hexdigest()
+    hashes = {name: hashlib.sha1(text.encode()).hexdigest() for name, text in net_statements(path)}
     if not hashes:
         raise InputError(f"{path}: no NETS section")
     return hashes

@@ -22,6 +22,25 @@ def open_text(path):
         raise InputError(f"cannot read {path}: {error.strerror}")
 
 
+def net_statements(path):
+    """Yield the name and the whole statement of each regular net of a DEF."""
+    inside = False
+    statement = []
+    with open_text(path) as lines:
+        for line in lines:
+            stripped = line.strip()
+            if not inside:
+                inside = stripped.startswith("NETS ")
+                continue
+            if stripped.startswith("END NETS"):
+                return
+            statement.append(stripped)
+            if stripped.endswith(";"):
+                text = " ".join(statement)
+                statement = []
+                yield unescape(text.split()[1]), text
+
+
 class Master:
     def __init__(self, name):
         self.name = name
