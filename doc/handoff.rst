@@ -13,7 +13,8 @@ of the functional ECO on the routed top (run record 019), and the tile's from
 the tile of release 1.0, which the ECO leaves as it is. On the ECO's layout
 the top's Liberty views pass the check of `Checks`_ at every
 corner, within 0.85 ps of the routed block, since the track ready inputs
-reach their registers through no full adder (run record 020). The ECO
+reach their registers through no full adder (run records 020 and 021,
+with the same figures). The ECO
 changes no pin, port budget or outline.
 
 The other figures in this guide come from release 1.0, whose release run of
@@ -375,7 +376,8 @@ not judged.
      - +0.76
      - -0.71
 
-The rows marked 1.1 are the ECO's top (run record 020); the others are
+The rows marked 1.1 are the ECO's top (run records 020 and 021, with the
+same figures); the others are
 release 1.0's. The tile has 654 judged inputs and 667 outputs, the top 189
 and 199. On the release layout the tile passed at every corner. The top passed at the slow
 corner, where its largest figures were +2.82 ps at ``trk1_ready`` and +4.34

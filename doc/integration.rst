@@ -16,8 +16,9 @@ verdict of each level.
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's routed block with a functional ECO in the hub
-(run record 019). For you it changes two things, and nothing at the pins:
+Release 1.1, the current release, is release 1.0's routed block with a
+functional ECO in the hub (run record 019), signed off at commit 6d108c7
+(run record 021). For you it changes two things, and nothing at the pins:
 
 * The register map gains ``LAST_EVENT0`` (0x0048) and ``LAST_EVENT1``
   (0x004C), read-only, as "Ness-TF interface, Registers" specifies. Release

@@ -26,11 +26,11 @@ at both levels on those layouts.
      - run record 016
      - a4a5a23
      - run record 017
-   * - 1.1 (candidate)
-     - 98b446d, the ECO of 1.0's routed top
-     - run record 020
-     - not yet run
-     - not yet run
+   * - 1.1
+     - 6d108c7, the ECO of 1.0's routed top
+     - run record 021
+     - 6d108c7
+     - run record 021
 
 Verdicts
 --------
@@ -178,34 +178,64 @@ each track output stage in one flag per entry, so that ``trk0_ready`` and
 tiles' places are unchanged, and the track link ports behave as in release
 1.0 cycle for cycle under random ready.
 
-Release 1.1 is a candidate, not yet released. One ``make signoff`` from a
-clean clone of 98b446d, beside the locked limits and from an empty
-``build/``, built and signed off all three (run record 020)::
+Release 1.1 is released at commit 6d108c7. One ``make signoff`` from a
+clean clone of 6d108c7, beside the locked limits and from an empty
+``build/``, built and signed off all three with the release bars and ran
+the own checks on both tops (run record 021). To rebuild 1.1, run the same
+two commands from a clean clone of 6d108c7::
 
     make signoff NUM_CORES=8 SIGNOFF_TILE_JOBS=6 SIGNOFF_TOP_JOBS=7 SIGNOFF_ECO_JOBS=7 SIGNOFF_FLAGS=--release
     make handoff-views NUM_CORES=3
 
+The first took 152 minutes in run record 021, and ended with exit 0; the
+second took 6 minutes, and ended with exit 0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 41 41
 
    * - Configuration
-     - Verdict in run record 020
+     - Whole sign-off on 6d108c7 (run record 021)
+     - First run, on 98b446d (run record 020)
    * - tf_tile
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed
    * - ness_tf
      - SIGNOFF PASS, 30 passed, with exactly run record 017's figures
+     - SIGNOFF PASS, 30 passed, the same figures
    * - ness_tf_eco1
+     - SIGNOFF PASS, 31 passed (frozen, goals and record among them)
      - SIGNOFF FAIL, 30 passed, record failed: ``runs/signoff.csv`` held
        no row for the new configuration
 
-The own checks passed on both tops but for the layout targets of the ECO's
-top, which found the eight tiles placed rather than fixed. The record's
-rows were written afterwards with ``--record`` on the same layout
-(1f75485), and the ECO script now leaves the tiles fixed (fa4ddb6). The
-whole run from a clean clone of 1f75485 or a later commit, which would
-release 1.1, has not been made.
-Every view of the hand-off was written and every hand-off check passed.
+In run record 021 every own check passed on both tops: the latency bench,
+the four-state reset check, the scan shift of every chain, flat timing in
+both modes at both corners (release 1.1: +27.1 ps setup, +12.8 ps hold),
+the layout and scan targets and the bus plan. Every view of the hand-off was
+written and every hand-off check passed, the top's Liberty views within
+0.85 ps of the routed block at every corner.
+
+Run record 020, the first whole run of 1.1 on 98b446d, failed twice. The
+ECO configuration's record check found no row for it, since ``--record``
+cannot run with the release bars; the rows were written with ``--record``
+on that run's layout and committed (1f75485). The layout targets found the
+eight tiles of the ECO's DEF placed rather than fixed, because the ECO
+script released every firm cell after its route; it now releases only the
+flops that it held (fa4ddb6). Run record 021's layouts are those of run
+record 020 but for the eight tiles' status, and every figure is the same.
+
+The ECO's goals, set before its first run from the patch's synthesized size
+(run record 019), and the figures that the frozen check read:
+
+=================  ========  ================
+Figure             Bound     Run record 021
+=================  ========  ================
+cells added        520       488
+cells removed      540       429
+cells resized      0         0
+cells moved        0         0
+nets rerouted      3,000     2,814
+=================  ========  ================
 
 Open items of release 1.1:
 
@@ -228,5 +258,16 @@ Open items of release 1.1:
 * The bench's ``last_event`` run checks the new registers in one run of
   seven parts, with no hit reaching a tile, and a read cut off by a core
   reset is not tested.
+* The ECO configuration's rows in ``runs/signoff.csv`` were written with
+  ``--record`` on run record 020's layout, since ``--record`` cannot run
+  with the release bars; run record 021's figures equal them, and its
+  record check passed.
+* Code left as it is: ``eco/eco.tcl`` walks every net of the top once to
+  route the changed nets and again to let go of its held flops, and the
+  layout reader reads a DEF's nets with its own parser beside the one that
+  the ECO's list of exceptions uses. Neither is known to give a wrong result
+  (the list of exceptions matched the committed one in run records 020 and
+  021, and the two parsers were not compared); they cost time and leave two
+  parsers to keep in step.
 * Release 1.0's `Open items`_ stand for 1.1 too, but the hand-off miss,
   which the ECO closes.

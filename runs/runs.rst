@@ -551,3 +551,33 @@ design area that the flow reports (with the macros).
      - 0
      - 196,972 (die)
      - 98b446d
+   * - 021
+     - tile
+     - whole sign-off, PASS (release bars)
+     - +7.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,133
+     - 6d108c7
+   * - 021
+     - top
+     - whole sign-off, PASS (release bars), 1.0's layout
+     - +35.1
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 196,972 (die)
+     - 6d108c7
+   * - 021
+     - top (ECO)
+     - whole sign-off, PASS (release bars), release 1.1
+     - +27.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 196,972 (die)
+     - 6d108c7
