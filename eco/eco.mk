@@ -90,3 +90,9 @@ handoff: eco-gds
 signoff-eco: eco-gds signoff-tile
 	signoff run signoff/ness_tf_eco1.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ness_tf_eco1.log
 include eco/checks.mk
+
+# Picture of the ECO: release 1.0's and 1.1's hub side by side, with the
+# removed and the added cells marked
+.PHONY: eco-image
+eco-image: eco-gds
+	BUILD=$(BUILD) ECO_VARIANT=$(ECO_VARIANT) eco/eco_image.sh doc/images/ness_tf_eco1.png
