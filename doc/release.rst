@@ -271,3 +271,14 @@ Open items of release 1.1:
   parsers to keep in step.
 * Release 1.0's `Open items`_ stand for 1.1 too, but the hand-off miss,
   which the ECO closes.
+
+Since release 1.1
+-----------------
+
+These changes came after 6d108c7 and leave the layouts of 1.1 as they are:
+
+* The release notes, README, integration notes, hand-off guide and run
+  table name 1.1 as the current release, with run record 021 (b32049d).
+* ``make eco-image`` draws the ECO's window of release 1.0's and 1.1's top
+  side by side, with the removed and added cells marked (a2b2f3e); the
+  picture in the README was drawn from run record 021's layouts.
