@@ -3,10 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-platform="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef"
-cells="$platform/asap7_tech_1x_201209.lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
-       $platform/asap7sc7p5t_28_R_1x_220121a.lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
-       $platform/fakeram7_64x256.lef $platform/fakeram_256x64.lef"
+# the platform's LEFs, as the layout reader lists them
+cells=$(python3 -c 'import sys; sys.path.insert(0, "scripts")
+from layout_reader import platform_lefs; print(" ".join(platform_lefs()))')
 
 # LAYOUTS can name another folder that holds the levels' build folders, such
 # as a frozen copy of a layout.
