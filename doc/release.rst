@@ -225,7 +225,9 @@ flops that it held (fa4ddb6). Run record 021's layouts are those of run
 record 020 but for the eight tiles' status, and every figure is the same.
 
 The ECO's goals, set before its first run from the patch's synthesized size
-(run record 019), and the figures that the frozen check read:
+(run record 019), and the figures that the frozen check read. The bound on
+rerouted nets was set again, from 2,000 to 3,000, after the first
+development run read 2,814 (see the open items below):
 
 =================  ========  ================
 Figure             Bound     Run record 021

@@ -18,8 +18,10 @@ Layout
 ------
 
 The tile and release 1.0's top came out with the SHA-1 sums of run records
-019 and 020, and the ECO's top with those of the development run that
-checked the tiles' status (run record 020, "Own checks")::
+019 and 020, and the ECO's top with those of a development build of the
+ECO at 6d108c7 (the sums of run record 020's ECO layout were not kept;
+that layout differed from the development run of fa4ddb6 only in the eight
+tiles' status, run record 020, "Own checks")::
 
     f9c63bb13418632de26bda4f7ff6eaf917cd5e08  tf_tile 6_final.def
     01b964e605e5a7a5cc9cdcdb97dfb361944c64b9  tf_tile 6_final.v
@@ -36,7 +38,8 @@ Sign-off
 --------
 
 The tile's sign-off ran beside the tops' flows at 6 jobs; the two tops'
-ran side by side at 7 jobs each once it had ended (about 21:11 to 22:58)::
+ran side by side at 7 jobs each once it had ended (21:11 to 22:47 for release 1.0's top and
+to 22:54 for the ECO's, by their logs' times)::
 
     SIGNOFF PASS tf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ness_tf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
