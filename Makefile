@@ -63,7 +63,8 @@ FINAL_TARGETS = do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 # tile stages
 $(eval $(call stage_key,tf_tile,synth,,$(TILE_RTL_FILES) tools/synth.tcl $(TILE_SDC) $(call CONFIG_FILES,tf_tile) flow/scripts/tile_outline.tcl))
 TILE_FLOORPLAN = $(addprefix flow/scripts/,tile_macros.tcl tapcell.tcl tile_pdn.tcl scan_swap.tcl)
-TILE_PLACE     = $(addprefix flow/scripts/,tile_pins.tcl scan_stitch.tcl scan.tcl place_repair.tcl place_report.tcl) tools/pnr.tcl flow/flow.mk
+TILE_PLACE     = $(addprefix flow/scripts/,tile_pins.tcl spares.tcl scan_stitch.tcl scan.tcl place_repair.tcl place_report.tcl) \
+                 flow/spares.json tools/pnr.tcl flow/flow.mk
 TILE_CTS       = $(addprefix flow/scripts/,tile_cts.tcl cts_repair.tcl)
 $(eval $(call stage_key,tf_tile,floorplan,synth,$(TILE_FLOORPLAN)))
 $(eval $(call stage_key,tf_tile,place,floorplan,$(TILE_PLACE)))
@@ -96,8 +97,8 @@ $(BUILD)/tf_tile/views.done: $(BUILD)/tf_tile/views.key
 
 # top stages, on the routed tile's views
 TOP_FLOORPLAN = $(addprefix flow/scripts/,top_macros.tcl tiles.tcl top_hub.tcl tapcell.tcl top_pdn.tcl scan_swap.tcl)
-TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl top_scan_stitch.tcl scan.tcl tiles.tcl top_repeaters.tcl \
-                  top_long_nets.tcl place_repair.tcl place_report.tcl) tools/pnr.tcl flow/flow.mk
+TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl spares.tcl top_scan_stitch.tcl scan.tcl tiles.tcl top_repeaters.tcl \
+                  top_long_nets.tcl place_repair.tcl place_report.tcl) flow/spares.json tools/pnr.tcl flow/flow.mk
 TOP_CTS       = $(addprefix flow/scripts/,top_clock.tcl tiles.tcl top_clock_balance.tcl cts_repair.tcl) tools/pnr.tcl
 $(eval $(call stage_key,ness_tf,synth,,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/views.key))
 $(eval $(call stage_key,ness_tf,floorplan,synth,$(TOP_FLOORPLAN)))

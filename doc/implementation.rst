@@ -534,6 +534,93 @@ the synthesized netlist, which the equivalence check compares. With the
 segment first, it found the 32 rewired tile inputs to differ. The ``hclk``
 flops form chain 32.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after the masks are made
+can be wired in on the metal and via layers alone. The spares stand in
+clusters of one cell of each kind in ``flow/spares.json``. The kinds follow
+what release 1.1's functional ECO placed (run record 019): of its 488 new
+cells, 253 were AND-OR and OR-AND gates that select read data, 94 were
+AND and OR gates of the address decode, 50 were delay cells of the hold
+repair, 56 were inverters and buffers, 29 were AOI, OAI, NAND and NOR gates,
+and 6 were scan flops. All spares are RVT, as 87% of the tile's cells are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``tie_low``, ``tie_high``
+     - TIELOx1, TIEHIx1
+     - ties of the cluster's spare inputs, and constants for a fix
+   * - ``inv_x1``, ``inv_x3``
+     - INVx1, INVx3
+     - inversion, at two drives
+   * - ``buf_x2``, ``buf_x4``
+     - BUFx2, BUFx4
+     - buffering, at two drives
+   * - ``delay``
+     - HB1xp67
+     - hold repair
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - any small function
+   * - ``and4``
+     - AND4x1
+     - decode
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - compound gates
+   * - ``select``
+     - AO22x1
+     - 2-to-1 select, with ``inv_x1`` on the select
+   * - ``oa332``
+     - OA332x1
+     - wide selection, as in the register read path
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - compare and parity
+   * - ``flop``
+     - SDFHx1
+     - a register, the design's scan flop
+
+A cluster is 8.3 um of cells in two adjacent rows, 2.25 um\ :sup:`2`.
+The clusters stand on a regular grid: 5 columns by 8 rows over the tile's
+core, and 2 columns by 28 rows over the top's spine, which holds the hub at
+its south end. That gives 40 clusters (760 cells) in the tile and 56 (1,064)
+at the top, about 2% of each level's 37,600 and 52,000 standard cells. At
+these pitches (27 by 17 um in the tile, 24 by 21 um in the spine) every
+cell of the tile and of the spine lies well within 40 um, Manhattan and
+centre to centre, of a spare of each kind. The top's cells outside the
+spine, the repeaters in the channels and end strips, are only listed with
+their distance.
+
+``spares.tcl`` inserts the clusters after the first global placement,
+ahead of the scan stitch. Each cluster goes to the free sites nearest its
+grid point, beside the SRAMs and the taps, and is fixed there. Every gate
+input is tied to the cluster's TIELO, the gate outputs and the TIEHI output
+stay open, and the gates, ties and tie nets are dont_touch, so that repair
+neither sizes, buffers nor removes them. Each instance is named
+``spare_NN_kind``, with NN the cluster's number.
+
+The spare flop is the scan flop with its data input tied low. Its clock pin
+is on the level's core clock (``clk``), so that the tree builder hangs it on
+the nearest leaf, and the scan stitch takes it into the chains like any
+other scan flop. The chains then still hold every scan flop (10,569 in the
+tile's eight chains). The flops are not dont_touch, since the tree builder
+stops on a dont_touch register, so repair may size them.
+
+The tile's spares go with the master into all eight placements. ``make
+check-spares`` counts each kind on each level's routed DEF, gives their share
+of the cells and of the area, and the largest distance from any standard
+cell to the nearest spare of each kind. It fails below the planned count or
+above 40 um within the tile and the spine. ``make spare-table`` writes the
+table of every spare (level, instance, kind, cell, x, y) that goes with the
+hand-off, ``doc/spares.csv``.
+
 Tile port budgets
 -----------------
 

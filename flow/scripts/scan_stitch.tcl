@@ -1,5 +1,6 @@
 # Tile scan chains, stitched by location
 
+source $::env(PROJECT_DIR)/flow/scripts/spares.tcl
 source $::env(PROJECT_DIR)/flow/scripts/scan.tcl
 
 # Cut the flops, in order from south to north, into chains of equal length,

@@ -1,5 +1,6 @@
 # Top scan chains, stitched by location
 
+source $::env(PROJECT_DIR)/flow/scripts/spares.tcl
 source $::env(PROJECT_DIR)/flow/scripts/scan.tcl
 source $::env(PROJECT_DIR)/flow/scripts/tiles.tcl
 set block [ord::get_db_block]
