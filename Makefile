@@ -202,8 +202,9 @@ clean:
 model:
 	scripts/run_models.sh
 
-# Own checks beside sign-off: flat timing, layout targets, bus plan
+# Own checks beside sign-off: flat timing, layout targets, bus plan, spares
 include scripts/checks.mk
+include scripts/spares.mk
 include flow/handoff.mk
 include formal/mutants/mutants.mk
 include eco/eco.mk
@@ -231,6 +232,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory bus-plan || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
