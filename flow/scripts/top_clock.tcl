@@ -89,11 +89,15 @@ foreach row [lsort -integer [dict keys $rows]] y $row_y {
 }
 
 # One tap for the hub, as deep in the trunk as the row taps, and the early
-# branch for the link port registers beside the root.
+# branch for the link port registers beside the clock pin. Where the link
+# port registers are brought in line with the rows, the early branch hangs
+# on the south branch as well: fed from the root, it took 20 delay buffers
+# to reach the rows' latency.
 set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
 set hub_y [expr {([$hub_box yMin] + [$hub_box yMax]) / 2}]
 set hub_tap [trunk_buffer clock_tap_hub $spine $hub_y $branch_south]
-set early_tap [trunk_buffer clock_tap_early $pin_x [expr {$low + round(2.0 * $dbu)}] $root]
+set early_feed [expr {$::env(CLOCK_EARLY_LATENCY) eq "rows" ? $branch_south : $root}]
+set early_tap [trunk_buffer clock_tap_early $pin_x [expr {$low + round(2.0 * $dbu)}] $early_feed]
 
 # Hang each sink on its tap: link port registers on the early branch,
 # tiles on their row's tap, and every other register on the hub's tap if it
