@@ -99,7 +99,7 @@ $(BUILD)/tf_tile/views.done: $(BUILD)/tf_tile/views.key
 TOP_FLOORPLAN = $(addprefix flow/scripts/,top_macros.tcl tiles.tcl top_hub.tcl tapcell.tcl top_pdn.tcl scan_swap.tcl)
 TOP_PLACE     = $(addprefix flow/scripts/,top_pins.tcl spares.tcl top_scan_stitch.tcl scan.tcl tiles.tcl top_repeaters.tcl \
                   top_long_nets.tcl place_repair.tcl place_report.tcl) flow/spares.json tools/pnr.tcl flow/flow.mk
-TOP_CTS       = $(addprefix flow/scripts/,top_clock.tcl tiles.tcl top_clock_balance.tcl cts_repair.tcl) tools/pnr.tcl
+TOP_CTS       = $(addprefix flow/scripts/,top_clock.tcl tiles.tcl top_clock_balance.tcl cts_repair.tcl output_budgets.tcl) tools/pnr.tcl
 $(eval $(call stage_key,ness_tf,synth,,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC) $(call CONFIG_FILES,ness_tf) $(BUILD)/tf_tile/views.key))
 $(eval $(call stage_key,ness_tf,floorplan,synth,$(TOP_FLOORPLAN)))
 $(eval $(call stage_key,ness_tf,place,floorplan,$(TOP_PLACE)))
@@ -108,7 +108,7 @@ $(eval $(call stage_key,ness_tf,grt,cts,$(addprefix flow/scripts/,top_route_laye
 $(eval $(call stage_key,ness_tf,route,grt,))
 # The timing ECO runs in every build, and passes the routed database through
 # when no endpoint is under its margins.
-$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk $(addprefix flow/scripts/,eco.tcl extract_routed.tcl)))
+$(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk $(addprefix flow/scripts/,eco.tcl extract_routed.tcl output_budgets.tcl)))
 $(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key scripts/gds_merge.py scripts/gds_duplicates.py flow/flow.mk))
 

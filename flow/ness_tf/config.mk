@@ -90,6 +90,7 @@ export PRE_CTS_TCL      = $(PROJECT_DIR)/flow/scripts/top_clock.tcl
 export POST_CTS_TCL     = $(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC        = $(SDC_FILE)
+export RESTATE_OUTPUT_BUDGETS = 1
 export CLOCK_LAYER      = M5
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L

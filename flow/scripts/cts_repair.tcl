@@ -59,6 +59,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
+if {[env_var_equals RESTATE_OUTPUT_BUDGETS 1]} {
+  source $::env(PROJECT_DIR)/flow/scripts/output_budgets.tcl
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -81,6 +81,9 @@ proc end_slack {name side} {
 read_parasitics 5_4_eco_before
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {[env_var_equals RESTATE_OUTPUT_BUDGETS 1]} {
+  source $::env(PROJECT_DIR)/flow/scripts/output_budgets.tcl
+}
 report_slacks before
 
 set setup_ends [endpoints_under max $setup_margin]
