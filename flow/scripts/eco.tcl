@@ -187,7 +187,9 @@ dict for {name slack} $hold_ends {
     puts "eco: $name is a port, left as it is"
     continue
   }
-  lassign [[$iterm getInst] getLocation] x y
+  # Start the cell at the pin itself: a tile's origin lies a tile away from
+  # its pins.
+  lassign [$iterm getAvgXY] found x y
   for {set count 0} {$count < $::env(ECO_HOLD_CELLS_PER_PIN)} {incr count} {
     if {[end_slack $name min] >= $hold_margin} break
     if {[end_slack $name max] < $setup_margin + $setup_reserve} {
@@ -279,13 +281,41 @@ if {[catch {detailed_route {*}$route_args} message]} {
   detailed_route {*}$route_args
 }
 
-if {![file exists $drc_report]} {
-  error "eco: the router wrote no $drc_report"
+# Count the router's violations, and the nets in them.
+proc route_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    error "eco: the router wrote no $drc_report"
+  }
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  list [regexp -all -line {^violation type:} $text] [lmap item $nets { string range $item 4 end }]
 }
-set report [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
+
+# Where violations are left, take out the wires of their nets and route
+# again, once. On one layout a new hold buffer's wire to a tile pin was left
+# shorted to the tile's obstruction beside the pin.
+lassign [route_violations $drc_report] violations nets
 puts "eco: $violations router violations"
+if {$violations} {
+  set again 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr again
+    }
+  }
+  if {$again} {
+    puts "eco: wires of $again nets in violations taken out, routing again"
+    detailed_route {*}$route_args
+    lassign [route_violations $drc_report] violations nets
+    puts "eco: $violations router violations"
+  }
+}
 if {$violations} {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
   error "eco: detailed routing left $violations violations, see $drc_report"
