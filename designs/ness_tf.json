@@ -76,7 +76,8 @@
       "+test=overflow",
       "+test=receptor_access",
       "+test=register_map",
-      "+test=routing"
+      "+test=routing",
+      "+test=last_event"
     ],
     "timescale": "1ns/1ps"
   },

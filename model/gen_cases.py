@@ -174,7 +174,7 @@ class Case:
             self.write(m.window_address(tile, layer), windows.get(tile, EMPTY_WINDOW))
 
     def read_counters(self):
-        for address in m.COUNTERS:
+        for address in m.COUNTERS + m.LAST_EVENTS:
             self.read(address)
 
     # stimulus
@@ -675,7 +675,7 @@ def register_map():
     for address in sorted(m.SETTINGS):
         case.read(address)
     # read-only registers ignore writes
-    for address in (m.ID, m.STATUS) + m.COUNTERS:
+    for address in (m.ID, m.STATUS) + m.COUNTERS + m.LAST_EVENTS:
         case.write(address, m.MASK32)
         case.read(address)
     # receptors while stopped and idle
@@ -713,7 +713,7 @@ def register_map():
                     m.receptor_address(3, 5, 9, 2) + 1):
         case.write(address, 0x0000_0055, expect=m.ERROR)
         case.read(address, expect=m.ERROR)
-    for address in (0x001C, 0x0048, 0x004C, 0x0080, 0x00FC, 0x0280, 0x02FC, 0x0400, 0x1000, 0x7FFC):
+    for address in (0x001C, 0x0050, 0x0054, 0x0080, 0x00FC, 0x0280, 0x02FC, 0x0400, 0x1000, 0x7FFC):
         case.write(address, 0x0000_0033, expect=m.ERROR)
         case.read(address, expect=m.ERROR)
     # idle and busy transfers, and transfers to another slave

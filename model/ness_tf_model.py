@@ -32,12 +32,15 @@ OVERFLOW_DROPS = 0x0038
 MISALIGNED = 0x003C
 EVENTS_OUT0 = 0x0040
 EVENTS_OUT1 = 0x0044
+LAST_EVENT0 = 0x0048
+LAST_EVENT1 = 0x004C
 WINDOW = 0x0100
 WEIGHT = 0x0200
 RECEPTOR = 0x8000
 
 COUNTERS = (HITS_IN0, HITS_IN1, EVENTS_IN0, EVENTS_IN1, TIME_DROPS, UNROUTED,
             OVERFLOW_DROPS, MISALIGNED, EVENTS_OUT0, EVENTS_OUT1)
+LAST_EVENTS = (LAST_EVENT0, LAST_EVENT1)
 
 # read-write registers: offset -> (reset value, implemented bits)
 SETTINGS = {
@@ -226,7 +229,10 @@ class NessTF:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.mergers = [Merger() for _ in range(TILES)]
         self.inside_event = [False, False]
+        # The stop rule's record of EOE words clears when RUN is set, and the
+        # LAST_EVENT registers clear only here.
         self.last_eoe = [None, None]
+        self.last_event = [0, 0]
         self.events = []
         self.routed = []
 
@@ -313,6 +319,8 @@ class NessTF:
             return OKAY, 0 if write else self.status()
         if address in self.counters:
             return OKAY, 0 if write else self.counters[address] & MASK32
+        if address in LAST_EVENTS:
+            return OKAY, 0 if write else self.last_event[LAST_EVENTS.index(address)]
         return ERROR, 0
 
     def write(self, address, data):
@@ -328,6 +336,7 @@ class NessTF:
         if is_eoe(word):
             self.counters[EVENTS_IN0 + 4 * link] += 1
             self.last_eoe[link] = event_id_of(word)
+            self.last_event[link] = event_id_of(word)
             self.inside_event[link] = False
             for merger in self.mergers:
                 merger.push(link, ("eoe", event_id_of(word)))

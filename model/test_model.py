@@ -220,6 +220,30 @@ def test_registers():
     assert m.receptor_address(7, 7, 15, 7) == 0xFFFC
 
 
+def test_last_event_registers():
+    model = make_model(threshold=0xFFFF)
+    assert [model.read(address) for address in m.LAST_EVENTS] == [(m.OKAY, 0), (m.OKAY, 0)]
+    # each register follows its own link, also after a lost EOE
+    model.accept(0, m.eoe_word(7, 0x7FFF))
+    assert [model.read(address)[1] for address in m.LAST_EVENTS] == [7, 0]
+    model.accept(1, m.eoe_word(7))
+    model.accept(0, m.eoe_word(8))
+    model.accept(0, m.eoe_word(9))
+    model.accept(1, m.eoe_word(9))
+    assert [model.read(address)[1] for address in m.LAST_EVENTS] == [9, 9]
+    # read-only, word accesses alone
+    assert model.write(m.LAST_EVENT1, 0) == m.OKAY and model.read(m.LAST_EVENT1) == (m.OKAY, 9)
+    assert model.access(False, m.LAST_EVENT0, size=1) == (m.ERROR, 0)
+    assert model.access(False, m.LAST_EVENT0 + 2) == (m.ERROR, 0)
+    assert model.read(m.LAST_EVENT1 + 4) == (m.ERROR, 0)
+    # kept while RUN is cleared and set, cleared by a core reset
+    model.write(m.CTRL, 0)
+    model.write(m.CTRL, 1)
+    assert [model.read(address)[1] for address in m.LAST_EVENTS] == [9, 9]
+    model.core_reset()
+    assert [model.read(address)[1] for address in m.LAST_EVENTS] == [0, 0]
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
     failed = 0

@@ -124,6 +124,7 @@ module ness_tf (
   logic [2047:0]    windows;
   logic [9:0][31:0] counters;
   logic [31:0]      status;
+  logic [1:0][31:0] last_event;
   logic             array_idle;
 
   // Configuration bus, index r is the input of station r
@@ -153,6 +154,7 @@ module ness_tf (
     .windows       (windows),
     .counters      (counters),
     .status        (status),
+    .last_event    (last_event),
     .idle          (array_idle),
     .bus_valid     (bus_valid[0]),
     .bus_write     (bus_write[0]),
@@ -214,6 +216,7 @@ module ness_tf (
       .eoe_last      (eoe_last[l]),
       .peer_eoe_seen (eoe_seen[1-l]),
       .peer_eoe_last (eoe_last[1-l]),
+      .last_event    (last_event[l]),
       .stopped       (stopped[l]),
       .hit_accepted  (hit_accepted[l]),
       .eoe_accepted  (eoe_accepted[l]),
@@ -426,9 +429,11 @@ module ness_tf (
   end
 
   // Drive the track links from two entries, written and read in turn. The
-  // ready input moves only the read pointer, the count and the credit, so it
-  // loads no data register: with ready selecting 128 data loads, the first
-  // routed top missed setup from trk0_ready by 7.9 ps.
+  // ready input moves only the read pointer, the entry flags and the credit,
+  // so it loads no data register: with ready selecting 128 data loads, the
+  // first routed top missed setup from trk0_ready by 7.9 ps. Each entry has
+  // a flag of its own, so that ready reaches the registers through a few
+  // gates and no adder.
   logic        trk_valid [2];
   logic [63:0] trk_data [2];
   logic        trk_ready [2];
@@ -444,14 +449,14 @@ module ness_tf (
 
   for (genvar c = 0; c < 2; c++) begin : g_output
     logic [63:0] entry [2];
+    logic [1:0]  entry_full;
     logic        write_ptr;
     logic        read_ptr;
-    logic [1:0]  count;
     logic        leave;
 
     // The chain sends only with a credit, and it holds two, so a word that
-    // arrives always finds a free entry.
-    assign trk_valid[c] = (count != 2'd0);
+    // arrives always finds the entry at the write pointer free.
+    assign trk_valid[c] = |entry_full;
     assign trk_data[c]  = entry[read_ptr];
     assign leave        = trk_valid[c] && trk_ready[c];
 
@@ -459,7 +464,7 @@ module ness_tf (
       if (!core_rst_n) begin
         write_ptr          <= 1'b0;
         read_ptr           <= 1'b0;
-        count              <= 2'd0;
+        entry_full         <= 2'b00;
         chain_credit[c][0] <= 1'b0;
         events_out[c]      <= 1'b0;
       end else begin
@@ -469,7 +474,10 @@ module ness_tf (
         if (leave) begin
           read_ptr <= !read_ptr;
         end
-        count              <= count + {1'b0, chain_valid[c][0]} - {1'b0, leave};
+        for (int i = 0; i < 2; i++) begin
+          entry_full[i] <= (entry_full[i] && !(leave && read_ptr == 1'(i)))
+                        || (chain_valid[c][0] && write_ptr == 1'(i));
+        end
         chain_credit[c][0] <= leave;
         events_out[c]      <= leave && trk_data[c][63];
       end
@@ -481,7 +489,7 @@ module ness_tf (
       end
     end
 
-    assign output_idle[c] = (count == 2'd0);
+    assign output_idle[c] = !trk_valid[c];
   end
 
   // Collect the hub idle level

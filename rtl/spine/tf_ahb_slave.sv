@@ -50,7 +50,7 @@ module tf_ahb_slave (
     if (haddr[15]) begin
       mapped = 1'b1;
     end else if (haddr[14:8] == 7'h00) begin
-      mapped = (index <= 6'd6) || (index >= 6'd8 && index <= 6'd17);
+      mapped = (index <= 6'd6) || (index >= 6'd8 && index <= 6'd19);
     end else if (haddr[14:8] == 7'h01) begin
       mapped = 1'b1;
     end else begin

@@ -23,6 +23,7 @@ module tf_cfg_master (
   // Status
   input  logic [9:0][31:0] counters,
   input  logic [31:0]      status,
+  input  logic [1:0][31:0] last_event,
   input  logic             idle,
 
   // Configuration bus to the tiles
@@ -123,6 +124,8 @@ module tf_cfg_master (
         6'd15:   local_rdata = counters[7];
         6'd16:   local_rdata = counters[8];
         6'd17:   local_rdata = counters[9];
+        6'd18:   local_rdata = last_event[0];
+        6'd19:   local_rdata = last_event[1];
         default: local_rdata = '0;
       endcase
     end

@@ -20,6 +20,7 @@ module tf_link_rx (
   output logic [31:0]     eoe_last,
   input  logic            peer_eoe_seen,
   input  logic [31:0]     peer_eoe_last,
+  output logic [31:0]     last_event,
   output logic            stopped,
 
   output logic            hit_accepted,
@@ -78,6 +79,21 @@ module tf_link_rx (
   always_ff @(posedge clk) begin
     eoe_last <= eoe_last_next;
   end
+
+  // Show the last EOE word's event ID from the first one after a core
+  // reset on. The flag alone is reset, so that the ID register keeps its
+  // reset-free load.
+  logic eoe_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eoe_held <= 1'b0;
+    end else if (taken_eoe) begin
+      eoe_held <= 1'b1;
+    end
+  end
+
+  assign last_event = eoe_held ? eoe_last : 32'd0;
 
   // Compare as a tree of 4-bit groups, which synthesis keeps shallow
   function automatic logic less_than(logic [31:0] a, logic [31:0] b);
