@@ -58,7 +58,7 @@ route_clean = @test ! -s $(call reports,$(1))/5_route_drc.rpt || \
   { echo "$(1): detailed routing left violations, see $(call reports,$(1))/5_route_drc.rpt"; exit 1; }
 
 ROUTE_TARGETS = do-5_2_route
-FINAL_TARGETS = do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+FINAL_TARGETS = do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-def-repeats
 
 # tile stages
 $(eval $(call stage_key,tf_tile,synth,,$(TILE_RTL_FILES) tools/synth.tcl $(TILE_SDC) $(call CONFIG_FILES,tf_tile) flow/scripts/tile_outline.tcl))
@@ -71,7 +71,7 @@ $(eval $(call stage_key,tf_tile,place,floorplan,$(TILE_PLACE)))
 $(eval $(call stage_key,tf_tile,cts,place,$(TILE_CTS)))
 $(eval $(call stage_key,tf_tile,grt,cts,flow/scripts/route_gate.tcl))
 $(eval $(call stage_key,tf_tile,route,grt,))
-$(eval $(call stage_key,tf_tile,final,route,))
+$(eval $(call stage_key,tf_tile,final,route,scripts/def_repeats.py))
 $(eval $(call stage_key,tf_tile,gds,final,))
 $(eval $(call stage_key,tf_tile,views,final,$(TILE_SDC) flow/scripts/views.tcl))
 
@@ -109,7 +109,7 @@ $(eval $(call stage_key,ness_tf,route,grt,))
 # The timing ECO runs in every build, and passes the routed database through
 # when no endpoint is under its margins.
 $(eval $(call stage_key,ness_tf,eco,route,flow/eco.mk $(addprefix flow/scripts/,eco.tcl extract_routed.tcl output_budgets.tcl)))
-$(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl))
+$(eval $(call stage_key,ness_tf,final,eco,flow/scripts/top_final_report.tcl scripts/def_repeats.py))
 $(eval $(call stage_key,ness_tf,gds,final,$(BUILD)/tf_tile/gds.key scripts/gds_merge.py scripts/gds_duplicates.py flow/flow.mk))
 
 $(BUILD)/ness_tf/synth.key: $(BUILD)/tf_tile/views.done

@@ -33,8 +33,6 @@ parser.add_argument("--reference", nargs="*", default=[],
                     help="GDS files whose cells may keep the duplicates they have there")
 parser.add_argument("--cells", nargs="*", default=[], help="cells whose shapes are counted by layer")
 parser.add_argument("--list", type=int, default=10, help="cells listed with duplicates")
-parser.add_argument("--own", nargs="*", default=[],
-                    help="cells drawn from the design's own DEF, whose duplicates are reported only")
 args = parser.parse_args()
 
 layout = read(args.gds)
@@ -52,9 +50,8 @@ for name in args.cells:
 
 # The ASAP7 library's own GDS has coincident shapes in some cells. A cell
 # that a reference file defines may hold each shape as often as the first
-# such file does, and every other cell each shape once. The router can write
-# the same small patch twice in the design's own DEF, which the merge does not
-# double, so the design's own cell is reported and not judged.
+# such file does, and every other cell each shape once, the design's own cell
+# too.
 references = {}
 for path in args.reference:
     reference = read(path)
@@ -87,9 +84,6 @@ for cell in layout.each_cell():
         else:
             seen.add(key)
         instances += 1
-    if cell.name in args.own and shape_copies:
-        print(f"gds_duplicates: note: cell {cell.name}: {shape_copies} duplicate shapes in the DEF's own wiring")
-        shape_copies = 0
     if shape_copies or instance_copies:
         found.append((shape_copies, instance_copies, cell.name))
 
