@@ -207,17 +207,14 @@ include scripts/checks.mk
 include scripts/spares.mk
 include flow/handoff.mk
 include formal/mutants/mutants.mk
-include eco/eco.mk
 
-# Whole sign-off: both levels and the ECO's top to GDS, the sign-off command
-# on each, and the project's own checks on both tops. The tile's sign-off
-# runs beside the top's flow, and both tops' sign-offs run side by side
-# after it. SIGNOFF_FLAGS=--release holds every run to the release bars.
-# Each step runs even when an earlier one fails, and the target fails if any
-# did.
+# Whole sign-off: both levels to GDS, the sign-off command on each, and the
+# project's own checks. The tile's sign-off runs beside the top's flow, and
+# the top's after it. SIGNOFF_FLAGS=--release holds every run to the release
+# bars. Each step runs even when an earlier one fails, and the target fails
+# if any did.
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_TOP_JOBS  ?= $(NUM_CORES)
-SIGNOFF_ECO_JOBS  ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-tile signoff-top
@@ -233,14 +230,13 @@ signoff:
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory bus-plan || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-signoff-levels: signoff-tile signoff-top signoff-eco
+signoff-levels: signoff-tile signoff-top
 
-# Each top's sign-off reads the tile's report, for the tile's power among
+# The top's sign-off reads the tile's report, for the tile's power among
 # others, so it waits for the tile's sign-off, which keeps its verdict in a
-# file and lets the tops' go on.
+# file and lets the top's go on.
 signoff-tile: gds-tile views-tile
 	signoff run signoff/tf_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tf_tile.log; \
 	  echo $$? > $(BUILD)/signoff_tf_tile.status

@@ -14,21 +14,6 @@ ness_tf,setup_slack_ns,0.053936
 ness_tf,synth_cells,28294
 ness_tf,timed_endpoints,51371
 ness_tf,wire_length_um,914273
-ness_tf_eco1,bench_cycles,69776
-ness_tf_eco1,bench_routed_hits_per_kcycle,499
-ness_tf_eco1,cell_area_um2,7721.2
-ness_tf_eco1,core_area_um2,194714
-ness_tf_eco1,die_area_um2,196972
-ness_tf_eco1,excepted_endpoints,410
-ness_tf_eco1,exceptions,14
-ness_tf_eco1,hold_slack_ns,0.013518
-ness_tf_eco1,max_delays_ns,0.941
-ness_tf_eco1,period_ns,0.941
-ness_tf_eco1,power_mw,271.504
-ness_tf_eco1,setup_slack_ns,0.027169
-ness_tf_eco1,synth_cells,28336
-ness_tf_eco1,timed_endpoints,51379
-ness_tf_eco1,wire_length_um,932332
 tf_tile,bench_cycles,69776
 tf_tile,bench_routed_hits_per_kcycle,499
 tf_tile,cell_area_um2,6587.78

@@ -1,109 +1,0 @@
-{
-  "top": "ness_tf",
-  "files": [
-    "build/eco/src/rtl/common/tf_clock_gate.sv",
-    "build/eco/src/rtl/common/tf_sync.sv",
-    "build/eco/src/rtl/tile/tf_classifier.sv",
-    "build/eco/src/rtl/tile/tf_edge_xchg.sv",
-    "build/eco/src/rtl/tile/tf_engine_lane.sv",
-    "build/eco/src/rtl/tile/tf_hit_buffer.sv",
-    "build/eco/src/rtl/tile/tf_hit_in.sv",
-    "build/eco/src/rtl/tile/tf_interp.sv",
-    "build/eco/src/rtl/tile/tf_peak_finder.sv",
-    "build/eco/src/rtl/tile/tf_receptor_mem.sv",
-    "build/eco/src/rtl/tile/tf_sequencer.sv",
-    "build/eco/src/rtl/tile/tf_sram_hit.sv",
-    "build/eco/src/rtl/tile/tf_sram_receptor.sv",
-    "build/eco/src/rtl/tile/tf_tile_cfg.sv",
-    "build/eco/src/rtl/tile/tf_track_out.sv",
-    "build/eco/src/rtl/tile/tf_tile.sv",
-    "build/eco/src/rtl/spine/tf_ahb_slave.sv",
-    "build/eco/src/rtl/spine/tf_cfg_cdc.sv",
-    "build/eco/src/rtl/spine/tf_cfg_master.sv",
-    "build/eco/src/rtl/spine/tf_dispatch.sv",
-    "build/eco/src/rtl/spine/tf_link_rx.sv",
-    "build/eco/src/rtl/spine/tf_merge.sv",
-    "build/eco/src/rtl/spine/tf_reset_ctrl.sv",
-    "build/eco/src/rtl/spine/tf_spine_station.sv",
-    "build/eco/src/rtl/spine/tf_status.sv",
-    "build/eco/src/rtl/spine/tf_track_merge.sv",
-    "build/eco/src/rtl/spine/tf_window_match.sv",
-    "build/eco/src/rtl/ness_tf.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    },
-    {
-      "port": "hclk",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "ness_tf_tb",
-    "files": [
-      "build/eco/src/tb/ness_tf_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_pulses",
-      "+test=prompt_tracks",
-      "+test=sparse_events",
-      "+test=dropped_eoe",
-      "+test=overflow",
-      "+test=receptor_access",
-      "+test=register_map",
-      "+test=routing",
-      "+test=last_event"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/ness_tf_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x256",
-    "tf_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/ness_tf/config.mk",
-    "sdc": [
-      "constraints/ness_tf/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_routed_hits_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Status report on Retina activities in Milano",
-      "An optical network for accelerating real-time tracking with FPGAs"
-    ]
-  }
-}
