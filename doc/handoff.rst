@@ -88,6 +88,11 @@ The views are written to ``$(BUILD)/handoff/tf_tile/`` and
      - constraints of the mode, with numbers in place of the sign-off's
        helper
      - ``write_sdc`` and ``flow/scripts/handoff_sdc.tcl``
+   * - ``spares.csv``, beside the two folders
+     - every spare cell of both levels: level, instance, kind, cell and the
+       centre in um from the level's origin (from release 1.2)
+     - ``scripts/spare_check.py`` (``make spare-table``), from each level's
+       ``6_final.def``
 
 The scripts are ``flow/handoff.mk`` and, in ``flow/scripts``,
 ``extract_routed.tcl``, ``handoff_views.tcl`` and ``handoff_sdc.tcl``. On

@@ -119,12 +119,14 @@ handoff_check_level = $(call handoff_abstract_check,$(1)) \
 handoff: gds-tile views-tile gds-top
 	$(MAKE) --no-print-directory handoff-views
 
-# Write the views of the layouts that $(BUILD) holds, with no flow stage
+# Write the views of the layouts that $(BUILD) holds, with no flow stage, and
+# the table of both levels' spares
 .PHONY: handoff-views
 handoff-views:
 	rm -rf $(HANDOFF_DIR)/tf_tile $(HANDOFF_DIR)/ness_tf $(HANDOFF_WORK)
 	@$(call handoff_level,tf_tile)
 	@$(call handoff_level,ness_tf)
+	@$(MAKE) --no-print-directory spare-table SPARE_TABLE=$(HANDOFF_DIR)/spares.csv
 	@$(MAKE) --no-print-directory handoff-check
 
 # Check the views already written
