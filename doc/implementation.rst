@@ -386,7 +386,7 @@ trees below it (``-clk_nets``):
      - Place and load
    * - ``clock_root``
      - BUFx24
-     - at the clock pin; drives the run up the spine and the early branch
+     - at the clock pin; drives the run up the spine
    * - ``clock_centre``
      - BUFx24
      - spine centre, midway between rows 1 and 2; drives both branches
@@ -402,7 +402,7 @@ trees below it (``-clk_nets``):
      - hub centre, fed from the south branch; the registers in the hub region
    * - ``clock_tap_early``
      - BUFx16f
-     - beside the root; the link port registers
+     - beside the root, fed from the south branch; the link port registers
 
 Every row tap sits at the same depth, and the tree builder balances each
 row's free registers against the insertion delay that the tile's timing view
@@ -414,8 +414,8 @@ the mean arrival of all the row registers, gated or not, which is also close
 to the mean over every register of the top, from which the sign-off takes
 the port budgets:
 
-* it puts delay buffers ahead of the hub's tap and the early tap until their
-  registers arrive at that mean, within half a buffer;
+* it puts delay buffers (BUFx4) ahead of the hub's tap and the early tap
+  until their registers arrive at that mean, within half a buffer;
 * it delays any clock gate whose registers arrive earlier than the mean;
 * it delays each tile's clock pin until the pin's arrival plus the tile's
   insertion (189 ps, midway between the minimum and maximum clock tree paths
@@ -431,6 +431,11 @@ outputs (568 registers, all in the hub), and they hang on the early tap.
 ``CLOCK_EARLY_LATENCY`` sets how late the early branch arrives, in ps at the
 slow corner, or ``rows`` for the rows' arrival. It is set to ``rows``, and the
 link ports count from the registers' mean arrival like every other port.
+With ``rows`` the early tap hangs on the south branch, as deep in the trunk
+as the row taps. Fed from the root, as it is for a set latency, it took 20
+delay buffers to reach the rows' arrival, and the hub's tap 8 (release
+1.1). From the south branch it takes 10, and the hub's tap 7 (run record
+022).
 
 An early branch at 190 to 320 ps was tried (see the run records). The balanced
 tree reaches the registers at 660 ps at the slow corner on placement's
@@ -473,18 +478,37 @@ between the route and final stages. It extracts the routed top with the open
 extractor that the sign-off runs, selects the endpoints under 10 ps of setup
 or 15 ps of hold at either corner, puts a delay buffer ahead of each hold pin
 and sizes cells on setup paths, legalizes them with every other cell locked,
-and routes again only the nets that it touched. It stops the level on any
-router violation, and with nothing to repair it passes the database through
-(run record 015).
+and routes again only the nets that it touched. Each delay buffer starts at
+its pin, since a tile's pins lie up to a tile away from its origin. Where the
+router leaves violations, the wires of their nets are taken out and routed
+once more. The stage stops the level on any violation left, and with nothing
+to repair it passes the database through (run record 015).
 
 The final report times the routed top in the open tools (``6_final_timing.rpt``
 and one paths report for each mode and corner), on the open extractor's
 parasitics and with the committed constraints on the built tree. The router's
-own extraction read the M7 clock trunk 28 ps faster than the sign-off's, and
-its timer counts the output budgets from the early clock arrival at the
-reference register, so its figures in ``6_finish.rpt`` stood up to 60 ps from
-the sign-off's (run record 014). Flat timing reads the sign-off's netlists
-and parasitics of both levels for the same reason.
+own extraction read the M7 clock trunk 28 ps faster than the sign-off's, so
+its figures in ``6_finish.rpt`` stood up to 60 ps from the sign-off's (run
+record 014). Flat timing reads the sign-off's netlists and parasitics of both
+levels for the same reason.
+
+The router's timer also counts an output budget from the reference
+register's early clock arrival, with the reconvergence credit, for setup,
+and from its late arrival for hold. The sign-off's timer takes the late and
+the early arrival, so the router read the top's track outputs 48.7 ps short
+on both checks (run record 022). Wherever the top's flow reads the
+constraints on the built tree, in the clock tree's repair and in the timing
+ECO, ``output_budgets.tcl`` restates each output delay that has a reference
+pin as a number: the budget less the reference register's late arrival at
+the slow corner for ``-max``, and less its early arrival at the fast corner
+for ``-min``. The router then reads those outputs as the sign-off does. The
+tile's constraints are read as written.
+
+The router wrote some small patches twice in a net's wiring (11 on M3 in
+release 1.0's top), which the GDS then holds as coincident shapes. The final
+stage of each level drops such repeats from ``6_final.def`` with
+``scripts/def_repeats.py``, and ``scripts/gds_duplicates.py`` fails the GDS
+stage on any coincident shape in the design's own cells.
 
 The platform leaves M8 and M9 without resistance, which stops the drop
 analysis of the top's final report. ``top_final_report.tcl`` gives them the
