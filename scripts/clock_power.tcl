@@ -28,8 +28,8 @@ foreach tap {clock_tap_hub clock_tap_early} {
   puts "clock_power: $::env(CORNER) $tap delay stages $stages"
 }
 
-# Report the clock network's share, the tiles' own trees left out since
-# their views hold no clock power of their own.
+# Report the clock group of the power report, at a data activity of 0.1.
+# The tiles are macros here, so their own trees count in the macro group.
 set_power_activity -global -activity 0.1
 report_power -digits 4 > $::env(SPEF).power.txt
 set file [open $::env(SPEF).power.txt]
