@@ -334,6 +334,10 @@ builds the wrap before global placement:
   whole tile row. A load on a tile's north or south edge keeps its wire over
   the tile: a repeater below its pin put two wrap nets on one M7 track
   (run record 010);
+- the last repeater of each net, the one that drives the tile pin, is a
+  BUFx12f (``WRAP_LAST_REPEATER``). The tile's views give its inputs up to
+  26 fF, and with a BUFx6f driving a tile's length of M7 one such pin read
+  289 ps of slew against its limit of 276 ps (run record 022);
 - the repeaters are fixed through global placement, released for
   legalization, and kept from repair (``dont_touch`` on the cells and nets);
 - the wrap is estimated and routed on M7 over the tile column.
@@ -387,6 +391,10 @@ trees below it (``-clk_nets``):
    * - ``clock_root``
      - BUFx24
      - at the clock pin; drives the run up the spine
+   * - ``clock_run``
+     - BUFx24
+     - spine centre, halfway up the run, which in one piece of 297 um of M7
+       left a slew of 418 ps at the centre's input (limit 320 ps)
    * - ``clock_centre``
      - BUFx24
      - spine centre, midway between rows 1 and 2; drives both branches

@@ -76,6 +76,10 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_repeaters.tcl
 # BUFx4f in RVT took 90 to 160 ps a stage at sign-off's slow corner, and
 # the diagonal wrap from row 3 to row 0 missed setup by 34 ps.
 export WRAP_REPEATER    = BUFx6f_ASAP7_75t_L
+# The last repeater drives a whole tile's length of M7 into a tile pin whose
+# view gives up to 26 fF. With a BUFx6f one such pin read 289 ps of slew
+# against its limit of 276 ps at the slow corner; a BUFx12f gave 256 ps.
+export WRAP_LAST_REPEATER = BUFx12f_ASAP7_75t_L
 export WRAP_LAYER       = M7
 export PRE_RESIZE_TCL   = $(PROJECT_DIR)/flow/scripts/top_long_nets.tcl
 export LONG_NET_LENGTH  = 140

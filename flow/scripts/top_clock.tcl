@@ -76,10 +76,13 @@ set root [trunk_buffer clock_root $pin_x $low $clock_net $::env(CLOCK_ROOT_BUFFE
 set middle [expr {([lindex $row_y 1] + [lindex $row_y 2]) / 2}]
 set south [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2}]
 set north [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2}]
-set centre [trunk_buffer clock_centre $spine $middle $root $::env(CLOCK_ROOT_BUFFER)]
+# The run to the centre is repeated halfway: in one piece, 297 um of M7 left
+# the centre's input with a slew of 418 ps against its limit of 320 ps.
+set run [trunk_buffer clock_run $spine [expr {($low + $middle) / 2}] $root $::env(CLOCK_ROOT_BUFFER)]
+set centre [trunk_buffer clock_centre $spine $middle $run $::env(CLOCK_ROOT_BUFFER)]
 set branch_south [trunk_buffer clock_branch_south $spine $south $centre]
 set branch_north [trunk_buffer clock_branch_north $spine $north $centre]
-set trunk [list $root $centre $branch_south $branch_north]
+set trunk [list $root $run $centre $branch_south $branch_north]
 
 # One tap at each row, for both tiles of the pair and the row's station.
 set taps {}

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set master [[ord::get_db] findMaster $::env(WRAP_REPEATER)]
+set last_master [[ord::get_db] findMaster $::env(WRAP_LAST_REPEATER)]
 
 # Find the tile rows, bottom to top.
 set tile_row {}
@@ -93,12 +94,14 @@ foreach {net driver load} $wraps {
   foreach point $points {
     lassign $point share x y
     set name "wrap_${index}_$stage"
-    set inst [odb::dbInst_create $block $master $name]
+    set cell $master
+    if {$stage == [llength $points] - 1} { set cell $last_master }
+    set inst [odb::dbInst_create $block $cell $name]
     [$inst findITerm A] connect $feed
     set feed [odb::dbNet_create $block "${name}_out"]
     [$inst findITerm Y] connect $feed
-    set width [$master getWidth]
-    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    set width [$cell getWidth]
+    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - [$cell getHeight] / 2)}]
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
     incr stage

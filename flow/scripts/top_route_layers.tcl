@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set wrap [$iterm getNet] 1 }
     }
-  } elseif {[regexp {^clock_(root|centre|branch_\w+)$} $name]} {
+  } elseif {[regexp {^clock_(root|run|centre|branch_\w+)$} $name]} {
     dict set trunk [[$inst findITerm Y] getNet] 1
   }
 }
