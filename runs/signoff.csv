@@ -1,30 +1,30 @@
 name,figure,value
-ness_tf,bench_cycles,69776
+ness_tf,bench_cycles,69835
 ness_tf,bench_routed_hits_per_kcycle,499
-ness_tf,cell_area_um2,7735.81
+ness_tf,cell_area_um2,7830.03
 ness_tf,core_area_um2,194714
 ness_tf,die_area_um2,196972
 ness_tf,excepted_endpoints,410
 ness_tf,exceptions,14
-ness_tf,hold_slack_ns,0.009371
+ness_tf,hold_slack_ns,0.015013
 ness_tf,max_delays_ns,0.941
 ness_tf,period_ns,0.941
-ness_tf,power_mw,271.45
-ness_tf,setup_slack_ns,0.053936
-ness_tf,synth_cells,28294
-ness_tf,timed_endpoints,51371
-ness_tf,wire_length_um,914273
-tf_tile,bench_cycles,69776
+ness_tf,power_mw,273.446
+ness_tf,setup_slack_ns,0.032878
+ness_tf,synth_cells,28279
+ness_tf,timed_endpoints,51491
+ness_tf,wire_length_um,931962
+tf_tile,bench_cycles,69835
 tf_tile,bench_routed_hits_per_kcycle,499
-tf_tile,cell_area_um2,6587.78
+tf_tile,cell_area_um2,6686.78
 tf_tile,core_area_um2,18539.7
 tf_tile,die_area_um2,19132.6
 tf_tile,excepted_endpoints,0
 tf_tile,exceptions,2
-tf_tile,hold_slack_ns,0.010655
+tf_tile,hold_slack_ns,0.006815
 tf_tile,period_ns,0.941
-tf_tile,power_mw,33.1458
-tf_tile,setup_slack_ns,0.007881
+tf_tile,power_mw,33.3898
+tf_tile,setup_slack_ns,0.016852
 tf_tile,synth_cells,25264
-tf_tile,timed_endpoints,44772
-tf_tile,wire_length_um,364471
+tf_tile,timed_endpoints,44852
+tf_tile,wire_length_um,362688
