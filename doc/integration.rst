@@ -377,6 +377,44 @@ Those paths count against the top's 375 ps port budget and are not in the
 table; the worst is ``scan_in[18]`` to tile 4 at +40.4 ps (setup, slow) and
 ``scan_in[4]`` to tile 1 at +24.0 ps (hold, fast).
 
+Spare cells
+-----------
+
+From release 1.2, both levels carry spare cells, so that a fix found after
+the masks are made can be wired in on the metal and via layers alone. They
+stand in clusters of 19 cells, one of each kind: TIELO and TIEHI, INVx1 and
+INVx3, BUFx2 and BUFx4, the delay cell HB1xp67, NAND2x1, NOR2x1, AND4x1,
+AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 (a 2-to-1 select with an
+inverter on the select), OA332x1, XOR2x1, XNOR2x1 and the scan flop SDFHx1,
+all RVT. The tile holds 40 clusters on a 5 x 8 grid, in each of its eight
+placements, and the top 56 on a 2 x 28 grid over the spine, the hub
+included. Every cell of the tile and of the spine lies within 40 um of a
+spare of each kind (at most 25 um in run record 022). The repeaters and hold
+buffers in the channels and strips outside the spine are not held to that
+bound.
+
+``spares.csv`` of the hand-off lists every spare: the level, the instance
+(``spare_NN_kind``), the kind, the cell, and its centre in um from the
+level's origin. A tile spare's place in the block is the tile's origin and
+orientation from `Tile placements`_ applied to its place in the tile. To
+use a spare:
+
+* Every gate input is tied to the cluster's TIELO (net ``spare_NN_low``),
+  and every gate output is open. Disconnect the inputs that the fix needs
+  from the tie net, connect them and the output to the fix's nets, and
+  leave the unused inputs tied. The cluster's TIEHI has an open output for
+  a constant high.
+* The spare flop has its data input tied low, its clock on the nearest leaf
+  of the core clock's tree, and its scan input and inverted output in a
+  scan chain. To use it, connect D to the fix's net and add the fix's loads
+  to QN beside the chain's next flop, so that the chain stays as it is.
+* The spare gates and ties are marked dont_touch in the layout database, so
+  that repair does not size, buffer or remove them. The flops are not, and
+  may have been sized up by the flow (the table gives each one's cell).
+
+A metal-only fix changes the block's layout, netlist and views, and must be
+signed off again as a release of its own.
+
 Open items
 ----------
 

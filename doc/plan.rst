@@ -541,6 +541,12 @@ lost its test-mode bypass, because the sign-off's crossing check found
 ``rst_n`` reaching 2,635 core registers through the gate that synthesis made
 of the bypass and the synchronizer's output (record 011).
 
+Release 1.1's change to the hub, the registers ``LAST_EVENT0`` and
+``LAST_EVENT1`` and track output stages that hold one full flag per entry
+in place of a count, was first built as a functional ECO on the routed top
+(record 019). From release 1.2 it is part of ``rtl/``, byte for byte the
+ECO's patched RTL. The tile's RTL is unchanged.
+
 Floorplan
 ---------
 

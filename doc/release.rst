@@ -284,3 +284,21 @@ These changes came after 6d108c7 and leave the layouts of 1.1 as they are:
 * ``make eco-image`` draws the ECO's window of release 1.0's and 1.1's top
   side by side, with the removed and added cells marked (a2b2f3e); the
   picture in the README was drawn from run record 021's layouts.
+
+The changes after that build release 1.2, which is not signed off yet (run
+record 022):
+
+* Release 1.1's RTL and bench are in ``rtl/`` and ``tb/`` (ccce780). The
+  model and the bench cases hold ``LAST_EVENT0`` and ``LAST_EVENT1``, and
+  the ``last_event`` run cuts a read of them with a core reset and follows
+  both while hits reach two tiles.
+* The ECO's build, its sign-off configuration with the frozen exceptions,
+  its record rows and the track trace are off the head (77d0346); the ECO's
+  scripts stay in ``eco/``. Release 1.1 is built from 6d108c7.
+* Both levels carry spare cells: 760 in the tile and 1,064 in the top's
+  spine, checked by ``make check-spares`` (aa70605, 49d57b8).
+* The top's flow repairs against the sign-off's output budgets (300850f),
+  its early clock branch hangs on the south branch (89ece21), its clock run
+  is repeated halfway and the wrap's last repeater is a BUFx12f; the timing
+  ECO starts hold cells at their pins (c2e864c), and repeated patches are
+  dropped from the final DEF of each level (b6796c0).

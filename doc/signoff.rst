@@ -6,8 +6,8 @@ Ness-TF is signed off level by level. The sign-off command judges the tile
 views, so it never times a path that runs through a tile's own logic and a
 top wire together. Nor does it judge the targets that span both levels or the
 bus plan, and it counts a surviving mutant without asking why it survives.
-Four scripts of the project cover these, each run by a make target
-from the project root:
+Scripts of the project cover these, each run by a make target from the
+project root:
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +34,22 @@ from the project root:
      - ``formal/mutants/prove.sh``
      - equivalence proofs of the mutants that survive the benches, described
        in "Mutant equivalence proofs"
-   * - ``eco-checks``
-     - ``eco/checks.mk``
-     - the latency bench, the four-state reset check, the scan shift
-       simulation, flat timing, the layout targets and the bus plan on the
-       ECO's top of release 1.1, with the patched RTL and benches
-   * - (CI)
-     - ``eco/track_trace.sh``
-     - the track link ports of release 1.0's RTL and of the patched RTL,
-       cycle by cycle under the same random ready
+   * - ``check-spares``
+     - ``scripts/spare_check.py``
+     - the spare cells of each level's routed DEF: count of each kind
+       against the plan, share of the cells and of their area, and the
+       largest distance from a cell to a spare of each kind ("Ness-TF
+       implementation, Spare cells")
+   * - ``test-spares``
+     - ``tests/spares/run.sh``
+     - the spare check on small layouts, 3 that must pass and 17 that must
+       fail
 
-The targets are defined in ``scripts/checks.mk``,
-``formal/mutants/mutants.mk`` and ``eco/checks.mk``, which the root
-``Makefile`` includes. The ECO's top is signed off with
-``signoff/ness_tf_eco1.toml``, whose frozen check compares its layout with
-release 1.0's. None of them depends on a flow stage, so none starts
+The targets are defined in ``scripts/checks.mk``, ``scripts/spares.mk`` and
+``formal/mutants/mutants.mk``, which the root ``Makefile`` includes. Release
+1.1's ECO was signed off with a configuration of its own, whose frozen
+check compared its layout with release 1.0's; it is built from its own
+commit (see "Ness-TF release notes"). None of them depends on a flow stage, so none starts
 the flow: build the levels first. Each script prints its progress, exits 1
 on a miss, and fails rather than passes when a file, a report section or a
 figure that it needs is missing or cannot be read. A miss that stays open is
