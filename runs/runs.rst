@@ -581,3 +581,23 @@ design area that the flow reports (with the macros).
      - 0
      - 196,972 (die)
      - 6d108c7
+   * - 022
+     - tile
+     - development sign-off, PASS (spares)
+     - +16.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 19,133
+     - 8091f6b
+   * - 022
+     - top
+     - slack, electrical and clocks pass (spares)
+     - +32.9
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 196,972 (die)
+     - 8091f6b
