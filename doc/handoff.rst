@@ -8,14 +8,14 @@ integration notes"). You receive the views of both levels: those of
 ``tf_tile`` to time paths through both levels. One make target writes them
 from the routed layouts. None of them is kept in the repository.
 
-From release 1.1 on, ``make handoff`` writes the top's views from the layout
-of the functional ECO on the routed top (run record 019), and the tile's from
-the tile of release 1.0, which the ECO leaves as it is. On the ECO's layout
-the top's Liberty views pass the check of `Checks`_ at every
-corner, within 0.85 ps of the routed block, since the track ready inputs
-reach their registers through no full adder (run records 020 and 021,
-with the same figures). The ECO
-changes no pin, port budget or outline.
+From release 1.2 on, ``make handoff`` writes the views of both levels as
+the head builds them, and the table of both levels' spare cells. On the
+development layouts of release 1.2 (run record 022), which the release run
+rebuilt byte for byte, every check of `Checks`_ passed, the top's Liberty
+views within 1.06 ps of the routed block at every corner and the tile's
+within 0.48 ps (``make handoff-views NUM_CORES=3``, 5 minutes 40 seconds).
+Release 1.1's views, from the layout of its functional ECO, are written at
+its own commit, 6d108c7.
 
 The other figures in this guide come from release 1.0, whose release run of
 commit c224024 (run record 016) wrote its views by ``make handoff-views

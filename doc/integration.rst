@@ -13,10 +13,31 @@ Every figure below names the run or commit that gave it, and the items
 still open are listed at the end. "Ness-TF release notes" give the sign-off
 verdict of each level.
 
+Release 1.2
+-----------
+
+Release 1.2 is both levels built again from release 1.1's function, with
+spare cells for metal-only ECOs (see `Spare cells`_), signed off at commit
+d73f1d2 (run record 023). For you nothing changes at the pins: ports, pin
+places, outline, supply straps, bumps, port budgets, modes and the register
+map are those of release 1.1. What changes is the layout inside the block,
+and with it the views, the clock insertion and the scan chains' lengths:
+
+* The insertion delay of ``clk`` is lower (627.3 ps at the slow corner,
+  against 656.6 ps in release 1.1), see `Port budgets and clock
+  insertion`_.
+* The ``clk`` chains hold 2,955 to 2,957 flops and chain 32 holds 102; the
+  spare flops are in the chains like every other flop.
+* The hand-off adds ``spares.csv``, the table of every spare cell.
+
+Take every view of release 1.2 together; none can be mixed with release
+1.1's. The figures below are release 1.2's where they are marked so, and
+otherwise release 1.0's, whose block they describe in the same way.
+
 Release 1.1
 -----------
 
-Release 1.1, the current release, is release 1.0's routed block with a
+Release 1.1 is release 1.0's routed block with a
 functional ECO in the hub (run record 019), signed off at commit 6d108c7
 (run record 021). For you it changes two things, and nothing at the pins:
 
@@ -105,17 +126,18 @@ every port, shift mode                                      3.0 ns
 A budget means that an input must be stable that long after the clock edge
 reaches the block's registers, and that an output is valid that long before
 the next one. The block's clock tree takes time to get there from the pin.
-The sign-off's timing of the release layout (c224024, run record 016)
-gives this insertion delay, the clock arrival at the register that it takes
-as the mean of the block's registers:
+The sign-off's timing gives this insertion delay, the mean clock arrival
+at the block's registers, which the port budgets count from (release 1.0 on
+the layout of c224024, run record 016; release 1.2 on its development
+layout, byte for byte the release layout, run record 022):
 
-========  ==============  ===============
-Corner    ``clk``         ``hclk``
-========  ==============  ===============
-slow      655.1 ps        84.3 ps
-typical   513.9 ps        60.9 ps
-fast      432.0 ps        48.4 ps
-========  ==============  ===============
+========  ==================  ==================  ==================  ==================
+Corner    ``clk``, 1.0        ``clk``, 1.2        ``hclk``, 1.0       ``hclk``, 1.2
+========  ==================  ==================  ==================  ==================
+slow      655.1 ps            627.3 ps            84.3 ps             82.9 ps
+typical   513.9 ps            489.3 ps            60.9 ps             59.8 ps
+fast      432.0 ps            409.5 ps            48.4 ps             47.1 ps
+========  ==================  ==================  ==================  ==================
 
 Your clock tree must balance this. Deliver ``clk`` to the block's pin that
 much earlier than to the registers that drive or take the hit and track
@@ -276,8 +298,9 @@ Ports                       Clock       Chain
 ``scan_out[32]``
 ==========================  ==========  ====================================================
 
-The ``clk`` chains hold 2,943 to 2,945 flops and chain 32 holds 102 (scan
-shift simulation of every chain in the release run). Every flop is an SDFH, which has
+The ``clk`` chains hold 2,943 to 2,945 flops in release 1.0 and 2,955 to
+2,957 in release 1.2, and chain 32 holds 102 (scan shift simulation of every
+chain in each release run). Every flop is an SDFH, which has
 only an inverted output, so each chain inverts at every flop. Shift both
 clocks at 10 ns (100 MHz) with ``scan_en`` and ``scan_mode`` high.
 

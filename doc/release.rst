@@ -31,6 +31,11 @@ at both levels on those layouts.
      - run record 021
      - 6d108c7
      - run record 021
+   * - 1.2
+     - d73f1d2, both levels built again with spare cells
+     - run record 023
+     - d73f1d2
+     - run record 023
 
 Verdicts
 --------
@@ -274,6 +279,59 @@ Open items of release 1.1:
 * Release 1.0's `Open items`_ stand for 1.1 too, but the hand-off miss,
   which the ECO closes.
 
+Release 1.2
+-----------
+
+Release 1.2 builds both levels again, from release 1.1's function, with
+spare cells for metal-only ECOs. Its RTL is release 1.1's, now in ``rtl/``
+(the tile's unchanged), and nothing changes at the pins, in the register
+map or in the port budgets. Each level carries clusters of 19 spare cells,
+760 in the tile and 1,064 in the top's spine ("Ness-TF implementation,
+Spare cells"). The new implementation also closes three open items of
+earlier releases: the top's flow repairs against the sign-off's output
+budgets, the router's repeated patches are dropped (none in the layouts),
+and the early clock branch takes 10 delay stages and the hub's 7, against
+20 and 8.
+
+Release 1.2 is released at commit d73f1d2. One ``make signoff`` from a
+clean clone of d73f1d2, beside the locked limits and from an empty
+``build/``, built and signed off both levels with the release bars and ran
+every own check (run record 023)::
+
+    make signoff NUM_CORES=8 SIGNOFF_TILE_JOBS=6 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--release
+    make handoff-views NUM_CORES=3
+
+The first took 123 minutes in run record 023 and ended with exit 0::
+
+    SIGNOFF PASS tf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ness_tf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed: the latency bench, the four-state reset check, the
+scan shift of every chain, flat timing in both modes at both corners
+(+33.4 ps setup, +12.1 ps hold), the layout and scan targets, the bus plan
+and the spare check of both levels. Both layouts are byte for byte those of
+run record 022, on which the record rows were written (8be8641); the record
+check passed at both levels. The figures beside release 1.1's are in the
+README's targets table and in run record 023. The hand-off views were
+written by the second command in the same clone.
+
+Open items of release 1.2:
+
+* The top's cells outside the spine, 3,293 repeaters and hold buffers in
+  the channels and strips, are not held to the 40 um bound; 2,330 of them
+  lie more than 40 um from a spare of some kind, up to 145 um.
+* The spare flops' chains were not simulated with the spares used, and no
+  metal-only ECO has been made on the spares yet; the ECO scripts in
+  ``eco/`` map a change onto new cells, not onto spares.
+* The tile's constraints are read as written in its flow, so its repair
+  still reads its output budgets as the router counts them; only the top's
+  are restated.
+* Release 1.0's and 1.1's other open items stand: the ECO's retry after a
+  pin without access has never run (the new retry after router violations
+  ran once, in run record 022, and did not clear its violation), the top's view cannot carry the bound
+  on ``rst_n``, the tile's views come from the router's extraction, and the
+  mutant proofs of the reset faults rest on argued rules.
+
 Since release 1.1
 -----------------
 
@@ -285,8 +343,8 @@ These changes came after 6d108c7 and leave the layouts of 1.1 as they are:
   side by side, with the removed and added cells marked (a2b2f3e); the
   picture in the README was drawn from run record 021's layouts.
 
-The changes after that build release 1.2, which is not signed off yet (run
-record 022):
+The changes after that build release 1.2, released at d73f1d2 (run records
+022 and 023, and `Release 1.2`_):
 
 * Release 1.1's RTL and bench are in ``rtl/`` and ``tb/`` (ccce780). The
   model and the bench cases hold ``LAST_EVENT0`` and ``LAST_EVENT1``, and

@@ -601,3 +601,23 @@ design area that the flow reports (with the macros).
      - 0
      - 196,972 (die)
      - 8091f6b
+   * - 023
+     - tile
+     - whole sign-off, PASS (release bars), release 1.2
+     - +16.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 19,133
+     - d73f1d2
+   * - 023
+     - top
+     - whole sign-off, PASS (release bars), release 1.2
+     - +32.9
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 196,972 (die)
+     - d73f1d2
