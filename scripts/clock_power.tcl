@@ -31,17 +31,15 @@ foreach tap {clock_tap_hub clock_tap_early} {
 # Report the clock group of the power report, at a data activity of 0.1.
 # The tiles are macros here, so their own trees count in the macro group.
 set_power_activity -global -activity 0.1
-report_power -digits 4 > $::env(SPEF).power.txt
-set file [open $::env(SPEF).power.txt]
+with_output_to_variable report [list report_power -digits 4]
 set found 0
-while {[gets $file line] >= 0} {
+foreach line [split $report "\n"] {
   if {[regexp {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
     puts [format "clock_power: %s clock network %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
       $::env(CORNER) [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
     set found 1
   }
 }
-close $file
 if {!$found} {
   puts "clock_power: FAILED, no clock group in the power report"
   exit 1

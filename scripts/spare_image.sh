@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # Picture of the spare cells: the routed tile whole and the south end of
-# the top's spine, beside it at the same scale,
-# with every spare marked in yellow, side by side. BUILD names the build
-# folder that holds both layouts; the spare lists come from make
-# check-spares.
+# the top's spine at the same scale, side by side, with every spare marked
+# in yellow. BUILD names the build folder that holds both layouts; the spare
+# lists come from make check-spares.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
