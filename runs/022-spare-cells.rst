@@ -69,7 +69,8 @@ final report) with four things to mend, each mended and built again:
   GDS stage now that the top's own cell is judged. The final stage drops
   such repeats from the DEF (b6796c0).
 
-The sign-off of that top then failed on slew at two pins, at every corner
+That top (final report +31.0 ps setup, +15.0 ps hold) then failed its
+sign-off on slew at two pins, at every corner
 for the first and at the slow corner for the second::
 
     fail slew/func/SS: 2 pins over; worst clock_centre/A 0.4177 ns (at most 0.32),

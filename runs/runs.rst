@@ -593,6 +593,17 @@ design area that the flow reports (with the macros).
      - 8091f6b
    * - 022
      - top
+     - development sign-off, FAIL electrical (slew at clock_centre/A and one
+       wrap pin), stopped before DRC and mutants
+     - +31.0
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 196,972 (die)
+     - b6796c0
+   * - 022
+     - top
      - slack, electrical and clocks pass (spares)
      - +32.9
      - 0
