@@ -154,7 +154,8 @@ Resets
 ------
 
 Each clock domain has its own active-low reset. Both clocks must run while
-their resets are asserted.
+their resets are asserted. ``hclk`` may stop while no register access is in
+flight.
 
 ``rst_n`` (core)
     You can assert and release it at any time. It clears the hub, the
@@ -163,10 +164,10 @@ their resets are asserted.
     both ``hitN_ready`` are low and both ``trkN_valid`` are low. The core
     stays in reset for at least 32 and at most 40 ``clk`` cycles after
     ``rst_n`` rises, so ``clk`` must keep running that long. Meanwhile every
-    register access ends with ERROR, and an access that was waiting in the
-    register crossing when the reset started ends with ERROR and is not
-    done. After the release the hit links stay stopped until software sets
-    ``RUN``.
+    register access ends with ERROR. An access that was waiting in the
+    register crossing when the reset started also ends with ERROR, and a
+    write may have been done. After the release the hit links stay stopped
+    until software sets ``RUN``.
 
 ``hresetn`` (fabric)
     It is a synchronous input of the ``hclk`` domain, with no synchronizer,

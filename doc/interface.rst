@@ -88,7 +88,9 @@ event ID.
 
 Event IDs are compared as
 32-bit serial numbers: ID ``x`` is older than ``y`` when
-``(x - y) mod 2^32 >= 2^31``.
+``(x - y) mod 2^32 >= 2^31``. The IDs of the events in the array at one
+time must lie less than ``2^31`` apart. For two IDs exactly ``2^31`` apart
+the outcome is free.
 
 Hit routing
 -----------
@@ -107,7 +109,7 @@ Event alignment
 ---------------
 
 Each tile's merger takes the words of both links for the tile and closes
-every event exactly once:
+one event at a time:
 
 1. While an event is open, hits from either link go to the tile in any
    order.
@@ -118,8 +120,10 @@ every event exactly once:
    and closes the next event on its link.
 
 A lost EOE therefore costs at most two flagged events, and the links
-realign without a reset. Every tile sees the same sequence of event IDs and
-flags, because every merger sees the same EOE words in the same order.
+realign without a reset. An EOE ID that reads N events too new holds its
+link's words until the other link reaches that ID, and flags up to 2N + 2
+events, some IDs closing twice. Every tile sees the same sequence of event
+IDs and flags, because every merger sees the same EOE words in the same order.
 
 A tile takes at most 256 hits for one event. Further hits of that event are
 dropped and counted in ``OVERFLOW_DROPS``, and the tile is overflowed for
@@ -241,7 +245,8 @@ the link stops at the exact word. Both links therefore end on the same event
 ID.
 A link may lower ready and raise it again when the other link ends on a newer
 ID, for example after a lost EOE. The array then drains, and ``STATUS.IDLE``
-rises once every tile and the hub are empty. Setting ``RUN`` again clears the
+rises once the hub, the stations with their mergers and track chains, and
+every tile are empty. Setting ``RUN`` again clears the
 record of EOE words and starts normal operation.
 
 The stop is by event ID and not by a count of EOE words, because a link that
@@ -282,7 +287,7 @@ Offset  Name            Type  Reset             Fields
 0x002C  EVENTS_IN1      RO    0                 EOE words accepted on link 1
 0x0030  TIME_DROPS      RO    0                 hits dropped by the time window, both links
 0x0034  UNROUTED        RO    0                 hits that matched no tile window, both links
-0x0038  OVERFLOW_DROPS  RO    0                 hits dropped at the 256-hit limit, all tiles
+0x0038  OVERFLOW_DROPS  RO    0                 routed hits dropped at the 256-hit limit, summed over the tiles
 0x003C  MISALIGNED      RO    0                 events closed with the misaligned flag
 0x0040  EVENTS_OUT0     RO    0                 EOE words sent on track link 0
 0x0044  EVENTS_OUT1     RO    0                 EOE words sent on track link 1
@@ -299,8 +304,9 @@ low. ``MISALIGNED`` counts the events that tile 0's merger closes with the
 flag. ``WEIGHT``, ``THRESHOLD``, ``DIST_SHIFT`` and ``IP_BAND`` are written
 into every tile at once, and a read of ``WEIGHT`` returns tile 0's copy. In
 the receptor address, ``k`` is the tile, ``L`` the layer, ``i`` the local
-row and ``c`` the local column (13 bits in all). Settings that change while
-``RUN`` is 1 take effect at an undefined hit, so change them while stopped.
+row and ``c`` the local column (13 bits in all). Settings that change
+before ``STATUS`` shows ``IDLE`` and ``STOPPED`` take effect at an undefined
+hit, so change them only then.
 
 ``LAST_EVENT0`` and ``LAST_EVENT1`` (from release 1.1; release 1.0 ends an
 access to them with an ERROR response, as for any address that is not
@@ -337,8 +343,8 @@ response. The fabric side sees the core reset through a two-stage
 synchronizer, so it sees the reset begin and end up to 3 ``hclk`` cycles
 late. The core reset ends at most 40 ``clk`` cycles after ``rst_n`` rises,
 and from 3 ``hclk`` cycles later every access is served. An access that is
-waiting in the crossing when the core reset starts ends with ERROR and is
-not done.
+waiting in the crossing when the core reset starts ends with ERROR, and a
+write may have been done.
 
 After a fabric reset is released, the slave accepts a new transfer at once
 and holds it in wait states (``hreadyout`` low) until the crossing is idle.
@@ -385,7 +391,7 @@ inside the tile.
 Port            Dir   Width  Function
 ==============  ====  =====  =======================================================
 clk             in    1      core clock
-rst_n           in    1      synchronous reset, active low
+rst_n           in    1      synchronous reset, active low, which sets the settings to the top's reset values (``WEIGHT`` 0, ``THRESHOLD`` 0x100, ``DIST_SHIFT`` 0, ``IP_BAND`` 0x0F00) and keeps the receptors
 tile_id         in    3      ``{row, side}``, constant
 hin_valid       in    1      word valid, one cycle per word
 hin_data        in    36     hit: [35] 0, [34:32] layer, [31:16] ``u``, [15:0] ``v``; EOE: [35] 1, [34] 0, [33] overflow, [32] misaligned, [31:0] event ID
@@ -460,8 +466,10 @@ cfg_addr        Content
 0x422           IP_BAND, [3:0] IP_LO, [11:8] IP_HI
 ==============  ========================================================
 
-The tile acknowledges every access within 8 cycles. A receptor write reads
-the 256-bit memory word, replaces one receptor and writes it back, so it is
-valid only while the tile is idle. The tile reports idle when both banks,
-the engine, the response copy, the peak finder and the output queue are
-empty and all edge transfers are acknowledged.
+The tile acknowledges every access within 8 cycles. Other addresses read 0
+and ignore writes. A receptor write reads the 256-bit memory word, replaces
+one receptor and writes it back. A receptor access takes the receptor memory
+from the lanes, so a read or a write is valid only while the tile is idle
+and gets no hit until its ack. The tile reports idle when both banks, the
+engine, the response copy, the peak finder and the output queue are empty
+and all edge transfers, sent and received, are acknowledged.
