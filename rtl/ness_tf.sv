@@ -39,14 +39,18 @@ module ness_tf (
 
   // Synchronize and stretch the core reset
   logic core_rst_n;
+  logic core_ready;
   logic sync_rst_n;
+  logic fabric_sync_rst_n;
 
   tf_reset_ctrl u_reset_ctrl (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .core_rst_n (core_rst_n),
-    .sync_rst_n (sync_rst_n)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
+    .core_rst_n        (core_rst_n),
+    .core_ready        (core_ready),
+    .sync_rst_n        (sync_rst_n),
+    .fabric_sync_rst_n (fabric_sync_rst_n)
   );
 
   // Cross register accesses to the core
@@ -94,28 +98,30 @@ module ness_tf (
   );
 
   tf_cfg_cdc u_cfg_cdc (
-    .hclk        (hclk),
-    .hresetn     (hresetn),
-    .start       (start),
-    .start_addr  (start_addr),
-    .start_write (start_write),
-    .start_wdata (start_wdata),
-    .ready       (access_ready),
-    .core_up     (core_up),
-    .finish      (finish),
-    .abandon     (abandon),
-    .rdata       (access_rdata),
-    .error       (access_error),
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .sync_rst_n  (sync_rst_n),
-    .cmd_valid   (cmd_valid),
-    .cmd_addr    (cmd_addr),
-    .cmd_write   (cmd_write),
-    .cmd_wdata   (cmd_wdata),
-    .resp_valid  (resp_valid),
-    .resp_rdata  (resp_rdata),
-    .resp_error  (resp_error)
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .start             (start),
+    .start_addr        (start_addr),
+    .start_write       (start_write),
+    .start_wdata       (start_wdata),
+    .ready             (access_ready),
+    .core_up           (core_up),
+    .finish            (finish),
+    .abandon           (abandon),
+    .rdata             (access_rdata),
+    .error             (access_error),
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .core_ready        (core_ready),
+    .sync_rst_n        (sync_rst_n),
+    .fabric_sync_rst_n (fabric_sync_rst_n),
+    .cmd_valid         (cmd_valid),
+    .cmd_addr          (cmd_addr),
+    .cmd_write         (cmd_write),
+    .cmd_wdata         (cmd_wdata),
+    .resp_valid        (resp_valid),
+    .resp_rdata        (resp_rdata),
+    .resp_error        (resp_error)
   );
 
   logic             run;

@@ -18,7 +18,9 @@ module tf_cfg_cdc (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_ready,
   input  logic        sync_rst_n,
+  input  logic        fabric_sync_rst_n,
   output logic        cmd_valid,
   output logic [15:2] cmd_addr,
   output logic        cmd_write,
@@ -35,28 +37,30 @@ module tf_cfg_cdc (
   logic        busy;
   logic        done;
 
-  // Synchronize the core reset, busy and done
+  // Synchronize the core's reset state, busy and done. Each is a register
+  // of the core, and the core reset clears none of these synchronizers, so
+  // that the fabric side's view changes only on an hclk edge.
   logic       busy_seen;
   logic       done_seen;
   logic [2:0] quiet;
 
   tf_sync u_core_up (
     .clk   (hclk),
-    .rst_n (sync_rst_n),
-    .d     (1'b1),
+    .rst_n (fabric_sync_rst_n),
+    .d     (core_ready),
     .q     (core_up)
   );
 
   tf_sync u_busy (
     .clk   (hclk),
-    .rst_n (sync_rst_n),
+    .rst_n (fabric_sync_rst_n),
     .d     (busy),
     .q     (busy_seen)
   );
 
   tf_sync u_done (
     .clk   (hclk),
-    .rst_n (sync_rst_n),
+    .rst_n (fabric_sync_rst_n),
     .d     (done),
     .q     (done_seen)
   );

@@ -5,7 +5,9 @@ module tf_reset_ctrl (
   input  logic rst_n,
   input  logic scan_mode,
   output logic core_rst_n,
-  output logic sync_rst_n
+  output logic core_ready,
+  output logic sync_rst_n,
+  output logic fabric_sync_rst_n
 );
 
   logic synced;
@@ -42,7 +44,16 @@ module tf_reset_ctrl (
   // reaches the hub registers at the next edge.
   assign core_rst_n = released & done;
 
-  // Reset the synchronizers from the port in test mode
+  // The core's reset state for the fabric side, a register that the
+  // fabric side takes through a synchronizer of its own
+  assign core_ready = done;
+
+  // Reset the core side's request synchronizer from the core's reset
+  // state, and from the port in test mode
   assign sync_rst_n = scan_mode ? rst_n : (synced & done);
+
+  // The fabric side's synchronizers take no reset from the core. In test
+  // mode the port resets them.
+  assign fabric_sync_rst_n = scan_mode ? rst_n : 1'b1;
 
 endmodule
