@@ -292,7 +292,7 @@ module tf_spine_station #(
       tile_idle_out        <= tile_idle_in;
       tile_idle_out[LEFT]  <= left_cfg_idle;
       tile_idle_out[RIGHT] <= right_cfg_idle;
-      spine_idle_out       <= spine_idle_in && (&merge_idle) && (&chain_idle) && !bus_out_valid && (target == 2'b00);
+      spine_idle_out       <= spine_idle_in && (&merge_idle) && (&chain_idle);
       drop_out             <= drop_in;
       drop_out[LEFT]       <= drop[0];
       drop_out[RIGHT]      <= drop[1];
