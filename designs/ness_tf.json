@@ -21,6 +21,7 @@
     "rtl/spine/tf_cfg_cdc.sv",
     "rtl/spine/tf_cfg_master.sv",
     "rtl/spine/tf_dispatch.sv",
+    "rtl/spine/tf_eoe_pair.sv",
     "rtl/spine/tf_link_rx.sv",
     "rtl/spine/tf_merge.sv",
     "rtl/spine/tf_reset_ctrl.sv",

@@ -176,8 +176,10 @@ module ness_tf (
   logic        hit_valid [2];
   logic [47:0] hit_data [2];
   logic        hit_ready [2];
-  logic        eoe_seen [2];
-  logic [31:0] eoe_last [2];
+  logic [1:0]       eoe_taken;
+  logic [1:0][31:0] eoe_id;
+  logic [1:0]       eoe_waiting;
+  logic             eoe_pairing;
   logic [1:0]  stopped;
   logic [1:0]  hit_accepted;
   logic [1:0]  eoe_accepted;
@@ -218,16 +220,17 @@ module ness_tf (
       .word_valid    (word_valid),
       .word_data     (word_data),
       .room          (room),
-      .eoe_seen      (eoe_seen[l]),
-      .eoe_last      (eoe_last[l]),
-      .peer_eoe_seen (eoe_seen[1-l]),
-      .peer_eoe_last (eoe_last[1-l]),
+      .eoe_taken     (eoe_taken[l]),
+      .waiting       (eoe_waiting[l]),
+      .pairing       (eoe_pairing),
       .last_event    (last_event[l]),
       .stopped       (stopped[l]),
       .hit_accepted  (hit_accepted[l]),
       .eoe_accepted  (eoe_accepted[l]),
       .idle          (link_idle[l])
     );
+
+    assign eoe_id[l] = port_data[31:0];
 
     tf_window_match u_window_match (
       .word     (port_data),
@@ -257,6 +260,17 @@ module ness_tf (
       .idle          (dispatch_idle[l])
     );
   end
+
+  // Pair the accepted EOE words as the mergers do, for the stop rule
+  tf_eoe_pair u_eoe_pair (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .eoe_taken (eoe_taken),
+    .eoe_id    (eoe_id),
+    .waiting   (eoe_waiting),
+    .pairing   (eoe_pairing)
+  );
 
   // Stage the broadcast at the north end of the hub for rows 0 and 1, and
   // between rows 1 and 2 for rows 2 and 3
