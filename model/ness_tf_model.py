@@ -229,9 +229,9 @@ class NessTF:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.mergers = [Merger() for _ in range(TILES)]
         self.inside_event = [False, False]
-        # The stop rule's record of EOE words clears when RUN is set, and the
-        # LAST_EVENT registers clear only here.
-        self.last_eoe = [None, None]
+        # The stop rule's record of unpaired EOE IDs and the LAST_EVENT
+        # registers clear only here.
+        self.unpaired = ([], [])
         self.last_event = [0, 0]
         self.events = []
         self.routed = []
@@ -268,15 +268,22 @@ class NessTF:
 
     # run control
     def link_accepts(self, link):
-        """Ready of a hit link; once RUN is cleared both links end on one event ID."""
-        if self.run:
+        """Ready of a hit link; once RUN is cleared, only while the mergers wait for it."""
+        if self.run or self.inside_event[link]:
             return True
-        own, other = self.last_eoe[link], self.last_eoe[1 - link]
-        if self.inside_event[link]:
-            return True
-        if other is not None and own is None:
-            return True
-        return own is not None and other is not None and is_older(own, other)
+        return bool(self.unpaired[1 - link]) and not self.unpaired[link]
+
+    def _pair(self):
+        # Pair the unpaired EOE IDs as every merger does
+        first, second = self.unpaired
+        while first and second:
+            if first[0] == second[0]:
+                first.pop(0)
+                second.pop(0)
+            elif is_older(first[0], second[0]):
+                first.pop(0)
+            else:
+                second.pop(0)
 
     def stopped(self):
         return not self.run and not self.link_accepts(0) and not self.link_accepts(1)
@@ -288,10 +295,6 @@ class NessTF:
         idle = self.idle()
         tiles = 0xFF if idle else 0
         return tiles << 8 | int(self.stopped()) << 1 | int(idle)
-
-    def _set_run(self, value):
-        if value and not self.run:
-            self.last_eoe = [None, None]
 
     # register access
     def access(self, write, address, data=0, size=2):
@@ -308,8 +311,6 @@ class NessTF:
         if address in SETTINGS:
             if write:
                 _, bits = SETTINGS[address]
-                if address == CTRL:
-                    self._set_run(data & 1)
                 self.registers[address] = data & bits
                 return OKAY, 0
             return OKAY, self.registers[address]
@@ -335,7 +336,8 @@ class NessTF:
             raise ValueError(f"link {link} does not accept words now")
         if is_eoe(word):
             self.counters[EVENTS_IN0 + 4 * link] += 1
-            self.last_eoe[link] = event_id_of(word)
+            self.unpaired[link].append(event_id_of(word))
+            self._pair()
             self.last_event[link] = event_id_of(word)
             self.inside_event[link] = False
             for merger in self.mergers:
