@@ -233,12 +233,13 @@ plan through again, with the fixes above in place.
        the open event while the other link had passed it. The mergers then
        waited for the missing EOE, and the tiles never reached idle.
      - medium
-     - Both links stop at one common event ID ("Ness-TF interface, Run
-       control"). A stop by a count of EOE words, the first fix, was found by
-       the hit switch model to deadlock after a lost EOE, so the stop is by
-       event ID.
+     - Both links stop where the mergers wait for no EOE, by a record in the
+       hub that pairs the EOE words as the mergers do ("Ness-TF interface,
+       Run control"). A stop by a count of EOE words deadlocked after a lost
+       EOE, and a stop by the links' last IDs after a surplus EOE with a
+       repeated ID.
      - ``+test=receptor_access`` (``RUN`` cleared in mid-event),
-       ``hit_switch.m``
+       ``+test=surplus_eoe``, ``hit_switch.m``
      - fixed
    * - 6
      - With the balanced tree, the track outputs have 941 - 28 - 425 =

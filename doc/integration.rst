@@ -164,10 +164,10 @@ flight.
     both ``hitN_ready`` are low and both ``trkN_valid`` are low. The core
     stays in reset for at least 32 and at most 40 ``clk`` cycles after
     ``rst_n`` rises, so ``clk`` must keep running that long. Meanwhile every
-    register access ends with ERROR. An access that was waiting in the
-    register crossing when the reset started also ends with ERROR, and a
-    write may have been done. After the release the hit links stay stopped
-    until software sets ``RUN``.
+    register access ends with ERROR. An access that is still waiting in the
+    register crossing when the fabric side sees the reset also ends with
+    ERROR, and a write may have been done. After the release the hit links
+    stay stopped until software sets ``RUN``.
 
 ``hresetn`` (fabric)
     It is a synchronous input of the ``hclk`` domain, with no synchronizer,
@@ -306,10 +306,10 @@ only an inverted output, so each chain inverts at every flop. Shift both
 clocks at 10 ns (100 MHz) with ``scan_en`` and ``scan_mode`` high.
 
 ``scan_en`` selects the scan inputs of every flop and opens every clock gate.
-``scan_mode`` resets the fabric side's synchronizers from the ``rst_n`` pin
-instead of from the core's reset state, so that you control them during a
-test. The core reset goes through its synchronizer in both modes. Hold
-``scan_mode`` low in functional mode.
+``scan_mode`` resets the fabric side's synchronizers from the ``rst_n`` pin,
+so that you control them during a test. In functional mode the core reset
+does not clear them. The core reset goes through its synchronizer in both
+modes. Hold ``scan_mode`` low in functional mode.
 
 Tile port budgets
 -----------------

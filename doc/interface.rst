@@ -231,28 +231,32 @@ After reset ``RUN`` is 0 and both hit links hold ready low. Software writes
 the settings and receptors and then sets ``RUN``. Both links then accept
 words.
 
-When software clears ``RUN``, the hub stops both links at one common event
-ID. A link accepts words while any of these holds:
+When software clears ``RUN``, the hub stops both links once the mergers
+hold no EOE word that waits for a partner. The hub keeps a record of the EOE
+words it has accepted and pairs them as every merger does: two equal IDs
+close an event together, otherwise the older closes alone and the newer
+waits. A link accepts words while either of these holds:
 
 * it has accepted a word since its last EOE word, so it is inside an event
-* the other link has accepted an EOE word since ``RUN`` was last set and
-  this link has not
-* its last EOE ID is older than the other link's last EOE ID
+* the other link has an EOE word in the record that is not paired yet and
+  this link has none, so the mergers wait for this link's EOE
 
 Otherwise it holds ready low. While ``RUN`` is 0, ready is raised for one
 cycle at a time, so that each word is seen before the next is allowed and
 the link stops at the exact word. Both links therefore end on the same event
-ID.
-A link may lower ready and raise it again when the other link ends on a newer
-ID, for example after a lost EOE. The array then drains, and ``STATUS.IDLE``
-rises once the hub, the stations with their mergers and track chains, and
-every tile are empty. Setting ``RUN`` again clears the
-record of EOE words and starts normal operation.
+ID, whatever IDs they delivered before. A link may lower ready and raise it
+again when the other link's next EOE closes alone, for example after a lost
+EOE or an EOE that repeats an earlier ID. The array then drains, and
+``STATUS.IDLE`` rises once the hub, the stations with their mergers and track
+chains, and every tile are empty. Setting ``RUN`` again starts normal
+operation. The record follows the mergers, so it is kept, and only a core
+reset clears it.
 
-The stop is by event ID and not by a count of EOE words, because a link that
-lost an EOE has accepted one fewer. A count would stop it one event ahead of
-the other link, and every merger would then wait for ever for the other
-link's EOE of that event.
+The stop follows the pairing, and not a count of EOE words or the last IDs.
+A link that lost an EOE has accepted one fewer, and a link that delivered a
+surplus EOE with a repeated ID ends on the same last ID as the other link
+while the mergers still wait for the other link's next EOE. Either rule
+would leave every merger waiting for ever.
 
 Receptor reads and writes are accepted only while ``RUN`` is 0 and
 ``STATUS.IDLE`` is 1. Any other receptor access ends with an ERROR response
@@ -339,12 +343,13 @@ running and keeps its settings. An access that the reset cuts off is either
 completed in the core with its own address and data or not done at all.
 
 While the core is in reset, every register access ends with an ERROR
-response. The fabric side sees the core reset through a two-stage
-synchronizer, so it sees the reset begin and end up to 3 ``hclk`` cycles
-late. The core reset ends at most 40 ``clk`` cycles after ``rst_n`` rises,
-and from 3 ``hclk`` cycles later every access is served. An access that is
-waiting in the crossing when the core reset starts ends with ERROR, and a
-write may have been done.
+response. The fabric side sees the core's reset state, which follows the
+core reset at the next ``clk`` edge, through a two-stage synchronizer, so it
+sees the reset begin and end up to 3 ``hclk`` cycles late. The core reset
+ends at most 40 ``clk`` cycles after ``rst_n`` rises, and from 3 ``hclk``
+cycles later every access is served. An access that is
+still waiting in the crossing when the fabric side sees the core reset ends
+with ERROR, and a write may have been done.
 
 After a fabric reset is released, the slave accepts a new transfer at once
 and holds it in wait states (``hreadyout`` low) until the crossing is idle.

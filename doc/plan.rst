@@ -309,9 +309,12 @@ reset (ASAP7's scan flops have none).
 
 A core reset alone clears the hub, the stations, the configuration registers,
 the counters and every tile, and leaves the receptor SRAM contents as they
-were. The ``hclk`` side sees the stretched core reset through a ``tf_sync``. While
-it sees the core in reset it ends every register access with ERROR, and it
-abandons a request in flight with ERROR and lowers it.
+were. The ``hclk`` side sees the stretched core reset as data, through a
+``tf_sync`` that takes the stretcher's ``done`` register. The core reset
+clears none of the ``hclk`` side's synchronizers, so every ``hclk`` register
+changes on an ``hclk`` edge alone. While that side sees the core in reset it
+ends every register access with ERROR, and it abandons a request in flight
+with ERROR and lowers it.
 
 ``hresetn`` (fabric) is a timed input of the ``hclk`` domain, released on an
 ``hclk`` edge, and resets the AHB slave synchronously with no synchronizer. A
