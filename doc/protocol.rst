@@ -14,20 +14,35 @@ You run both models and every mutant with ``make model``, which calls
 ``scripts/run_models.sh``. It builds each checker in ``build/model/``, prints
 one line for each model and each mutant as it finishes, and exits 0 only when
 every model passes and every mutant fails with the message it expects. A full
-run takes about six minutes on four threads. It is not part of CI.
+run takes about nine minutes on four threads. It is not part of CI.
 
 Hit switch model
 ----------------
 
 ``hit_switch.m`` holds the two hit links with their sources, the hub's input
-and dispatch with one credit counter for each queue, the merger of each tile
-with its two queues, and each tile's two banks with their grants. The hub
-gives each hit word a free tile mask, so any routing is covered. A source may
-lose one EOE in a run, which means that its ID never appears on that link.
-Software may clear ``RUN`` in any state, and the links then follow the stop
-rule of "Ness-TF interface, Run control". Every move is atomic and may happen
-in any order, which covers every latency of the stations and of the grant
+and dispatch with one credit counter for each queue, the hub's EOE pairing
+record, the merger of each tile with its two queues, and each tile's two
+banks with their grants. The hub gives each hit word a free tile mask, so any
+routing is covered. Every move is atomic and may happen in any order, which
+covers every latency of the stations, of the pairing record and of the grant
 pulses.
+
+A source may make one fault in a run. It may lose an EOE, so that its ID
+never appears on that link, or it may send a wrong EOE, whose ID repeats the
+last ID that the source sent or is one or two older. A wrong EOE does not move
+the source on to its next event, so it is a surplus EOE, either between two
+events or inside one.
+
+While ``RUN`` is 1 both links accept words. Software may clear ``RUN`` in any
+state, and the links then follow the stop rule of "Ness-TF interface, Run
+control". For each link, the hub records the IDs of the EOE words that it has
+accepted and not yet paired. It pairs the two oldest IDs as every merger does:
+equal IDs are used together, and otherwise the older ID is used alone and the
+other stays. The pairing is a move of its own and may come at any time after
+the EOE is accepted. Only a core reset clears the record, because it mirrors
+the mergers. After ``RUN`` is cleared, a link accepts words while it is inside
+an event, or while the other link holds an unpaired EOE and it holds none,
+because the mergers then wait for its EOE. Otherwise it holds ready low.
 
 .. list-table::
    :header-rows: 1
@@ -42,61 +57,101 @@ pulses.
    * - more hits than a bank holds
      - the tile gets more hits than the cap
    * - EOE missing or repeated
-     - the tile does not see IDs 1, 2, 3 and so on
+     - the tile does not see IDs 1, 2, 3 and so on, with the ID of a wrong EOE
+       once, right after the ID that its source sent before it
    * - links not realigned within two events
-     - the misaligned flag is on any event but the lost ID and the one after it
+     - the misaligned flag is on an event other than the lost ID and the one
+       after it, or the wrong EOE and the event after it, or is missing from
+       one of them
    * - overflow flag without a full event
      - an EOE carries the overflow flag while the bank does not hold the cap
    * - credit beyond the queue depth
      - a queue returns more credits than it has entries
    * - word for a full queue
      - the dispatcher launches into a full queue
+   * - pairing record overflows
+     - a link accepts an EOE while its record holds four unpaired IDs
    * - queue credits balance (invariant)
      - credits and queue entries do not add up to the depth
    * - bank grants balance (invariant)
      - grants and full banks do not add up to two
    * - every accepted event reaches every tile (invariant)
-     - the array is idle and a tile's last EOE differs from a link's
+     - the array is idle and a tile's last ID in order differs from a link's
+       last EOE ID
    * - link keeps accepting words after RUN is cleared
-     - a link is still ready after its source has sent two events beyond
+     - a link is still ready after its source has sent one event beyond
        those allowed while ``RUN`` is 1
    * - deadlock
      - no rule is enabled and the array is not idle
 
-===============================  =====  ==========
-Size                             Model  Design
-===============================  =====  ==========
-tiles                            2      8
-banks per tile                   2      2
-merger queue depth, each link    1      5
-hits per tile and event (cap)    2      256
-hit words per link and event     2      any
-events sent while ``RUN`` is 1   3      any
-EOEs lost per run                1      any
-event ID compared modulo         8      2\ :sup:`32`
-===============================  =====  ==========
+===================================  ======  ==========
+Size                                 Model   Design
+===================================  ======  ==========
+tiles                                2       8
+banks per tile                       2       2
+merger queue depth, each link        1       5
+hits per tile and event (cap)        2       256
+hit words per link and event         2       any
+events sent while ``RUN`` is 1       3       any
+EOE faults per run, lost or wrong    1       any
+wrong EOE, IDs below the last sent   0 to 2  any
+unpaired IDs in the record, a link   4       8
+event ID compared modulo             8       2\ :sup:`32`
+===================================  ======  ==========
 
 Its writer had to decide the following:
 
-* A lost EOE is modelled at the source, which skips one ID on one link. With
-  one loss per run, the model shows realignment after a single loss, not
-  after two losses in a row.
+* A fault is modelled at the source. A lost EOE skips one ID on one link, and
+  a wrong EOE adds an EOE word with an old ID. With one fault per run, the
+  model shows realignment after a single fault, not after two in a row, and
+  it has no EOE whose ID is too new.
+* A wrong EOE closes alone in every tile right after the event that its
+  source sent before it, because the other link's next EOE is newer. The
+  tile checks expect its ID there, flagged misaligned together with the event
+  after it, and IDs 1, 2, 3 and so on around it. The order checks therefore
+  stay on in a run with a wrong EOE. Hits of the other link's next event can
+  close with the wrong EOE, and the hit check allows that, because it compares
+  with the last ID in order.
 * Hit words carry the number of their event for the checks alone. The design
   has no such field.
 * The engine frees a bank in one step, because the switch sees only the
   grant.
+* The pairing may lag the links by any number of moves. A link's record then
+  holds at most four IDs, its three events and a wrong EOE, which the model
+  asserts. With room for three, it overflows in 15 steps
+  (``record_one_short``).
 * While ``RUN`` is 1 a source sends at most three events, and after it is
-  cleared at most two more. A link that is still ready after that is an
-  error.
+  cleared at most one more. A link that is still ready after that is an
+  error. A link needs that one event when the other link has lost the EOE of
+  event 3 and sends event 4 next. A wrong EOE needs no further event, because
+  it does not move its source on. The first version of the model allowed two
+  more events. The state count is the same with either limit, so no state
+  used the second, and with one the ``stop_on_equal_ids`` mutant fails in
+  less than two minutes instead of running past the time limit.
 * The idle array has a rule that leaves it as it is, so only a state with no
   enabled rule is taken as a deadlock.
 
 The model leaves out the time and tile windows, the hit data, the track
-output, register access, and setting ``RUN`` a second time. To keep it under
-five minutes, the merger queues hold one word. A depth of 2 with two hit words
-per link passed 39 million states in five minutes without finishing. With a
-cap of one hit and one hit word per link, a depth of 2 passes in 3.6 million
-states and half a minute, but that size is not in ``make model``.
+output, register access, an EOE whose ID is too new, and setting ``RUN`` a
+second time. It therefore cannot show that setting ``RUN`` keeps the record,
+and ``record_cleared_with_run`` clears the record when ``RUN`` is cleared
+instead. In the design, ready is registered and sees the record a cycle
+late, and the model reads the record in the same move. The design's record
+has no flow control of its own: its 8 entries a link hold every EOE word
+that can be unpaired, since each is still in the dispatcher (3 words) or
+holds a credit of every merger queue (5). The model, whose record holds 4,
+does not check that figure.
+
+The idle state asks for empty records, but no state of the model depends on
+that. A state with unpaired IDs on both links still has the pairing to do,
+and one with IDs on one link only has the other link ready. A model without
+that term passes with the same 53,630,676 states.
+
+To keep the run near six minutes, the merger queues hold one word. With a cap
+of one hit and one hit word per link, a depth of 2 passes in 18.3 million
+states and two minutes, but that size is not in ``make model``. Before sources
+could send a wrong EOE, a depth of 2 with two hit words per link passed 39
+million states in five minutes without finishing.
 
 Tile pipeline model
 -------------------
@@ -227,12 +282,12 @@ ran, so expect the times to vary by a third.
 ==============  ==========  ===========  ======  ======
 Model           States      Rules fired  Time    Memory
 ==============  ==========  ===========  ======  ======
-hit_switch      11,338,956  61,953,949   87 s    436 MB
-tile_pipeline   109,198     772,252      72 s    12 MB
+hit_switch      53,630,676  317,867,928  373 s   3.0 GB
+tile_pipeline   109,198     772,252      54 s    11 MB
 ==============  ==========  ===========  ======  ======
 
-Of the pipeline's 72 s, the liveness check takes about 60 s. Without it the
-same states take 12 s.
+Of the pipeline's 54 s, the liveness check takes about 44 s. Without it the
+same states take 10 s.
 
 Mutants
 -------
@@ -256,59 +311,90 @@ cases".
      - States
      - Time
    * - decided_stop_count
-     - stop by event ID (a count of EOE words instead)
+     - stop by the pairing record (a count of EOE words instead)
      - deadlock
-     - 10
-     - 115,822
-     - 2 s
+     - 11
+     - 199,527
+     - 3 s
+   * - stop_by_last_ids
+     - stop by the pairing record (by last EOE IDs instead)
+     - deadlock
+     - 12
+     - 296,317
+     - 5 s
+   * - stop_on_equal_ids
+     - a link with no unpaired EOE runs on only while the other link holds
+       one
+     - link keeps accepting words after RUN is cleared
+     - 21
+     - 5,097,629
+     - 99 s
+   * - ready_ignores_own_record
+     - a link that holds an unpaired EOE stops
+     - link keeps accepting words after RUN is cleared
+     - 17
+     - 1,446,460
+     - 25 s
+   * - record_cleared_with_run
+     - the record is kept when ``RUN`` changes
+     - deadlock
+     - 3
+     - 1,101
+     - < 1 s
+   * - record_pairs_newer
+     - the record uses the older of two IDs alone
+     - deadlock
+     - 12
+     - 300,628
+     - 5 s
+   * - record_one_short
+     - the record holds four IDs for each link
+     - pairing record overflows
+     - 15
+     - 652,148
+     - 9 s
    * - eoe_keeps_grant
      - the EOE uses up the grant
      - bank grants balance
      - 5
-     - 3,177
+     - 3,228
      - < 1 s
    * - hit_ignores_grant
      - hits pass only with a grant
      - bank overwritten by a hit
      - 13
-     - 228,812
-     - 4 s
+     - 300,018
+     - 5 s
    * - launch_without_credit
      - every queue in the mask has room (tile 0's alone instead)
      - word for a full queue
      - 4
-     - 656
+     - 662
      - < 1 s
    * - newer_closes_first
      - the older ID closes first
      - EOE missing or repeated
      - 6
-     - 8,024
+     - 8,261
      - < 1 s
    * - next_event_aligned
      - the next event is flagged misaligned too
      - links not realigned within two events
      - 10
-     - 79,855
+     - 88,260
      - 1 s
    * - overflow_kept
      - the overflow flag clears at the EOE
      - overflow flag without a full event
      - 19
-     - 1,089,066
-     - 24 s
-   * - stop_on_equal_ids
-     - a link stops when its ID equals the other link's
-     - link keeps accepting words after RUN is cleared
-     - 26
-     - 5,639,129
-     - 144 s
+     - 2,131,976
+     - 38 s
    * - copy_waits_for_acks
      - the copy waits for the five acks
      - copy overwritten before a receiver finished with it
      - 10
      - 27,177
-     - 5 s
+     - 4 s
    * - last_hit_waits_for_copy
      - the last pass waits for a free copy
      - copy overwritten before its own peak finder finished
@@ -320,7 +406,7 @@ cases".
      - copy overwritten before a receiver finished with it
      - 10
      - 37,641
-     - 8 s
+     - 7 s
    * - valid_level
      - valid is a one-cycle pulse
      - receive register holds two events
@@ -332,13 +418,18 @@ cases".
      - peak finder reads an edge of another event
      - 7
      - 4,886
-     - 1 s
+     - < 1 s
    * - ack_after_copy_free
      - the ack follows the search (sent when the own copy is freed instead)
      - deadlock
      - 8
      - 10,456
      - 2 s
+
+In the hit switch, the checks for a hit after the EOE of its event, for more
+hits than a bank holds, for an EOE into a full bank and for a credit beyond
+the queue depth, the queue credits invariant and the invariant that every
+accepted event reaches every tile have no mutant.
 
 The send check, the busy-finder check, the order check and the
 within-one-event invariant of the pipeline have no mutant of their own. They
@@ -355,7 +446,7 @@ Counterexamples
 Stop by a count of EOE words
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-This is the one fault that the models found in the decisions. The first stop
+This is the first fault that the models found in the decisions. The first stop
 rule computed a stop count from the EOE words that each link had accepted and
 let each link run to that count. The hit switch model deadlocked in six steps:
 
@@ -370,11 +461,45 @@ let each link run to that count. The hit switch model deadlocked in six steps:
    Once the engines have freed their banks, nothing more can happen.
 
 The cause is that after a lost EOE the same count means different events on
-the two links. The fix stops both links at one event ID (see "Ness-TF
-interface, Run control"). In the trace above, link 0 keeps ready high because
-its last ID is older than link 1's, takes event 2, and both links end on ID 2.
-The trace has ten steps as printed, because each word also needs its launch
-and each bank its release. ``decided_stop_count`` keeps this rule.
+the two links. The rule that replaced it stopped both links at one event ID,
+which the next trace shows to be wrong as well. With the pairing record, the
+hub pairs link 0's EOE 1 alone and keeps link 1's EOE 2, so link 0 keeps ready
+high, takes event 2, and both links end on ID 2. The trace has eleven steps as
+printed, because each word also needs its launch, the record its pairing and
+each bank its release. ``decided_stop_count`` keeps this rule.
+
+Stop by last EOE IDs
+^^^^^^^^^^^^^^^^^^^^
+
+The second stop rule let a link that was between events run on while its last
+EOE ID was older than the other link's, or while the other link had taken an
+EOE since ``RUN`` was set and it had not. It passed the model while a source
+could only lose an EOE. A surplus EOE with a repeated ID deadlocked the
+design, and once a source could send a wrong EOE the model deadlocked too, in
+five steps:
+
+1. Both links accept EOE 1.
+2. The source of link 0 sends a second EOE with ID 1, and link 0 accepts it.
+3. Each merger closes event 1 with the two EOE 1 words and keeps link 0's
+   second EOE 1 at the head of its queue.
+4. Software clears ``RUN``. Neither link is inside an event, and both last IDs
+   are 1, so neither is older and both links lower ready.
+5. Every merger waits for link 1's next EOE, which link 1 will never accept.
+   Once the engines have freed their banks, nothing more can happen.
+
+The cause is that equal last IDs do not show that the mergers have used every
+EOE. A surplus EOE stays at the head of its queue until the other link sends
+its next EOE. The fix is the pairing record (see "Ness-TF interface, Run
+control"). In the trace above, the hub pairs the two EOE 1 words and still
+holds link 0's second EOE 1, so link 1 keeps ready high and takes event 2.
+Each merger closes the surplus EOE 1 alone, flagged misaligned. The record
+pairs it alone too, which leaves link 1's EOE 2 unpaired, so link 0 takes
+event 2. Event 2 closes, also flagged, and both links end on ID 2. The trace
+has twelve steps as printed, because each word also needs its launch, the
+record its pairing and each bank its release. ``stop_by_last_ids`` keeps this
+rule.
+With an older ID in place of the repeated one, the shortest trace also ends
+in a deadlock, after 13 steps.
 
 Copy freed without the acks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -429,8 +554,22 @@ fail.
   without the misaligned flag.
 * ``overflow_kept``: three hits of event 1 for tile 0 overflow its cap of two,
   and event 2 then closes flagged with fewer hits.
-* ``stop_on_equal_ids``: both links send every event, ``RUN`` is cleared with
-  both on the same ID, and both stay ready.
+* ``stop_on_equal_ids``: both links send events 1 to 3 and the record pairs
+  every EOE. ``RUN`` is cleared with both links on the same ID, and link 0
+  stays ready until its source has no event left.
+* ``ready_ignores_own_record``: link 0 sends events 1 to 3 and link 1 events
+  1 and 2 before the record pairs any of them. Once ``RUN`` is cleared, link
+  0 stays ready because link 1 holds unpaired IDs, although it holds more
+  itself.
+* ``record_cleared_with_run``: link 0 accepts EOE 1 and ``RUN`` is cleared at
+  once. The hub forgets EOE 1, so link 1 is never let in, and every merger
+  waits for its EOE 1.
+* ``record_pairs_newer``: link 1 loses EOE 1 and then sends EOE 2 and a hit.
+  Each merger closes event 1 alone and waits for link 0's EOE 2, but the
+  record drops link 1's EOE 2 and keeps link 0's EOE 1, so link 0 stays
+  stopped.
+* ``record_one_short``: link 0 accepts EOE 1 and 2, a wrong EOE 2 and EOE 3
+  before the record pairs any of them.
 * ``last_hit_waits_for_copy``: the dummy pass of event 2 starts while every
   peak finder waits for the edges of event 1.
 * ``ack_before_search``: as for the copy rule above, with the acks sent when

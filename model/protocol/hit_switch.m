@@ -1,14 +1,16 @@
 -- Hit switch messages
 
 const
-  TILES  : 2;
-  BANKS  : 2;
-  QUEUE  : 1;           -- merger queue depth for each link
-  CAP    : 2;           -- hits for one tile in one event (256 in the design)
-  HITS   : 2;           -- hit words on one link in one event
-  EVENTS : 3;           -- events sent while RUN is set
-  LAST   : EVENTS + 2;  -- events a link may still need after RUN clears
-  ID_MOD : 8;           -- event IDs compare modulo 2^3 (2^32 in the design)
+  TILES   : 2;
+  BANKS   : 2;
+  QUEUE   : 1;           -- merger queue depth for each link
+  CAP     : 2;           -- hits for one tile in one event (256 in the design)
+  HITS    : 2;           -- hit words on one link in one event
+  EVENTS  : 3;           -- events sent while RUN is set
+  LAST    : EVENTS + 1;  -- a link may need one event more after RUN clears
+  SLIP    : 2;           -- a wrong EOE repeats the last ID or is up to 2 older
+  PENDING : EVENTS + 1;  -- unpaired EOE IDs the hub holds for each link
+  ID_MOD  : 8;           -- event IDs compare modulo 2^3 (2^32 in the design)
 
 type
   Link   : 0..1;
@@ -31,11 +33,20 @@ type
     entry : array [0..QUEUE-1] of Word;
   end;
 
+  Ids : record
+    count : 0..PENDING;
+    id    : array [0..PENDING-1] of Event;
+  end;
+
   BankState : enum { FREE, FILLING, FULL };
 
 var
   run : boolean;
   lost : Event;                                 -- event whose EOE was lost, 0 if none
+  wrong : record                                -- EOE sent with a repeated or older ID
+    after : Event;                              -- last ID sent before it, 0 if none
+    id    : Event;
+  end;
 
   source : array [Link] of record
     event : Event;
@@ -43,9 +54,10 @@ var
   end;
 
   hub : array [Link] of record
-    word : Word;                                -- accepted, waiting for credits
-    mid  : boolean;                             -- a word accepted since the last EOE
-    id   : Event;                               -- ID of the last EOE accepted
+    word     : Word;                            -- accepted, waiting for credits
+    mid      : boolean;                         -- a word accepted since the last EOE
+    id       : Event;                           -- ID of the last EOE accepted
+    unpaired : Ids;                             -- accepted EOE IDs, oldest first
   end;
 
   credit : array [Link] of array [Tile] of 0..QUEUE;
@@ -59,13 +71,14 @@ var
   end;
 
   tile : array [Tile] of record
-    bank  : array [Bank] of record
+    bank    : array [Bank] of record
       state : BankState;
       hits  : 0..CAP;
     end;
-    write : Bank;
-    read  : Bank;
-    last  : Event;                              -- ID of the last EOE received
+    write   : Bank;
+    read    : Bank;
+    last    : Event;                            -- ID of the last EOE received, the wrong one aside
+    surplus : boolean;                          -- the wrong EOE has closed an event
   end;
 
 -- Compare IDs by serial number
@@ -96,15 +109,14 @@ begin
   return merger[t].queue[l].count > 0 & merger[t].queue[l].entry[0].kind = k;
 end;
 
--- After RUN clears, a link keeps accepting words until it is between events
--- and its last EOE is not older than that of the other link. A link that has
--- taken no EOE since RUN was set counts as older than any ID.
+-- After RUN clears, a link accepts words inside an event and while the
+-- mergers wait for its EOE, which is when the other link holds an unpaired
+-- EOE and this link holds none.
 function ready(l : Link) : boolean;
 begin
   if run then return true; end;
   if hub[l].mid then return true; end;
-  if isundefined(hub[other(l)].id) then return false; end;
-  return isundefined(hub[l].id) | older(hub[l].id, hub[other(l)].id);
+  return hub[other(l)].unpaired.count > 0 & hub[l].unpaired.count = 0;
 end;
 
 function can_accept(l : Link) : boolean;
@@ -116,7 +128,9 @@ end;
 function idle() : boolean;
 begin
   return !run
-       & forall l : Link do !ready(l) & isundefined(hub[l].word.kind) endforall
+       & forall l : Link do
+           !ready(l) & isundefined(hub[l].word.kind) & hub[l].unpaired.count = 0
+         endforall
        & forall t : Tile do
            merger[t].queue[0].count = 0 & merger[t].queue[1].count = 0
            & merger[t].hits = 0
@@ -145,14 +159,24 @@ var b : Bank;
 begin
   b := tile[t].write;
   assert tile[t].bank[b].state != FULL "bank overwritten by an EOE";
-  assert id = tile[t].last + 1 "EOE missing or repeated";
-  assert misaligned = (lost != 0 & (id = lost | id = lost + 1))
-         "links not realigned within two events";
+  -- The wrong EOE closes alone right after the event that its source sent
+  -- before it, because the other link's next EOE is newer. It and the next
+  -- event are flagged misaligned.
+  if wrong.after != 0 & !tile[t].surplus & tile[t].last = wrong.after then
+    assert id = wrong.id "EOE missing or repeated";
+    assert misaligned "links not realigned within two events";
+    tile[t].surplus := true;
+  else
+    assert id = tile[t].last + 1 "EOE missing or repeated";
+    assert misaligned = (lost != 0 & (id = lost | id = lost + 1)
+                         | tile[t].surplus & id = wrong.after + 1)
+           "links not realigned within two events";
+    tile[t].last := id;
+  end;
   assert overflow -> tile[t].bank[b].state = FILLING & tile[t].bank[b].hits = CAP
          "overflow flag without a full event";
   tile[t].bank[b].state := FULL;
   tile[t].write := 1 - b;
-  tile[t].last := id;
 end;
 
 -- Pop a queue head and return its credit
@@ -183,16 +207,51 @@ begin
   merger[t].queue[l] := q;
 end;
 
+-- Take an EOE into the hub
+procedure take_eoe(l : Link; id : Event);
+var ids : Ids;
+begin
+  hub[l].word.kind := EOE;
+  hub[l].word.event := id;
+  hub[l].mid := false;
+  hub[l].id := id;
+  ids := hub[l].unpaired;
+  assert ids.count < PENDING "pairing record overflows";
+  ids.id[ids.count] := id;
+  ids.count := ids.count + 1;
+  hub[l].unpaired := ids;
+end;
+
+-- Drop the oldest unpaired ID of a link
+procedure unpair(l : Link);
+var ids : Ids;
+begin
+  ids := hub[l].unpaired;
+  ids.count := ids.count - 1;
+  for i : 0..PENDING-1 do
+    if i < ids.count then
+      ids.id[i] := ids.id[i + 1];
+    else
+      undefine ids.id[i];
+    end;
+  end;
+  hub[l].unpaired := ids;
+end;
+
 startstate "reset"
 begin
   run := true;
   lost := 0;
+  wrong.after := 0;
+  undefine wrong.id;
   for l : Link do
     source[l].event := 1;
     source[l].sent := 0;
     undefine hub[l].word;
     hub[l].mid := false;
     undefine hub[l].id;
+    hub[l].unpaired.count := 0;
+    undefine hub[l].unpaired.id;
     for t : Tile do
       credit[l][t] := QUEUE;
     end;
@@ -213,6 +272,7 @@ begin
     tile[t].write := 0;
     tile[t].read := 0;
     tile[t].last := 0;
+    tile[t].surplus := false;
   end;
 end;
 
@@ -235,17 +295,14 @@ ruleset l : Link do
     can_accept(l)
   ==>
   begin
-    hub[l].word.kind := EOE;
-    hub[l].word.event := source[l].event;
-    hub[l].mid := false;
-    hub[l].id := source[l].event;
+    take_eoe(l, source[l].event);
     source[l].event := source[l].event + 1;
     source[l].sent := 0;
   end;
 
   -- The source skips one EOE, so the hub never sees it.
   rule "lose EOE"
-    can_accept(l) & lost = 0
+    can_accept(l) & lost = 0 & wrong.after = 0
   ==>
   begin
     lost := source[l].event;
@@ -274,6 +331,37 @@ ruleset l : Link do
       end;
     end;
     undefine hub[l].word;
+  end;
+end;
+
+-- The source repeats its last ID or sends an older one, and its own count
+-- stays where it was.
+ruleset l : Link; slip : 0..SLIP do
+  rule "send wrong EOE"
+    can_accept(l) & lost = 0 & wrong.after = 0 & source[l].event > slip + 1
+  ==>
+  begin
+    wrong.after := source[l].event - 1;
+    wrong.id := source[l].event - 1 - slip;
+    take_eoe(l, wrong.id);
+  end;
+end;
+
+-- Pair the oldest IDs of the two links as every merger does
+rule "hub pairs EOE"
+  hub[0].unpaired.count > 0 & hub[1].unpaired.count > 0
+==>
+var a : Event; b : Event;
+begin
+  a := hub[0].unpaired.id[0];
+  b := hub[1].unpaired.id[0];
+  if a = b then
+    unpair(0);
+    unpair(1);
+  elsif older(a, b) then
+    unpair(0);
+  else
+    unpair(1);
   end;
 end;
 
