@@ -203,6 +203,80 @@ def test_stop_after_lost_eoe():
     assert model.status() & 3 == 3
 
 
+def play_stop(model, steps):
+    # check which links accept before each word
+    for number, (accepts, link, word) in enumerate(steps):
+        assert (model.link_accepts(0), model.link_accepts(1)) == accepts, f"step {number}"
+        model.accept(link, word)
+    assert not model.link_accepts(0) and not model.link_accepts(1)
+    assert model.unpaired == ([], [])
+    assert model.status() & 3 == 3
+    assert model.read(m.LAST_EVENT0)[1] == model.read(m.LAST_EVENT1)[1]
+
+
+def closes(model):
+    return [(event["id"], event["eoe"] >> 32 & 1) for event in model.take_events()[0] if event["link"] == 0]
+
+
+def test_stop_after_repeated_eoe():
+    model = make_model(threshold=0xFFFF)
+    send(model, [], ids0=[1, 2], ids1=[1, 2, 2])
+    model.write(m.CTRL, 0)
+    # link 1's surplus EOE 2 waits for link 0's next EOE, which closes it alone
+    hit = m.hit_word(0, 500, 0, 0)
+    play_stop(model, [
+        ((True, False), 0, hit),
+        ((True, False), 0, m.eoe_word(3)),
+        ((False, True), 1, hit),
+        ((False, True), 1, m.eoe_word(3)),
+    ])
+    assert closes(model) == [(2, 1), (3, 1)]
+    assert model.read(m.LAST_EVENT0)[1] == 3
+
+
+def test_stop_after_older_eoe():
+    model = make_model(threshold=0xFFFF)
+    send(model, [], ids0=[5, 3], ids1=[5])
+    model.write(m.CTRL, 0)
+    # link 0's EOE 3 closes alone once link 1's EOE 6 arrives, then link 0 follows to 6
+    play_stop(model, [
+        ((False, True), 1, m.eoe_word(6)),
+        ((True, False), 0, m.hit_word(0, 500, 0, 0)),
+        ((True, False), 0, m.eoe_word(6)),
+    ])
+    assert closes(model) == [(3, 1), (6, 1)]
+    assert model.read(m.LAST_EVENT1)[1] == 6
+
+
+def test_stop_after_lost_eoe_steps():
+    model = make_model(threshold=0xFFFF)
+    send(model, [], ids0=[4], ids1=[4])
+    model.accept(0, m.eoe_word(5))
+    model.accept(1, m.hit_word(0, 500, 0, 0))
+    model.write(m.CTRL, 0)
+    # link 1 lost EOE 5 and is inside event 6
+    play_stop(model, [
+        ((False, True), 1, m.hit_word(0, 600, 0, 0)),
+        ((False, True), 1, m.eoe_word(6)),
+        ((True, False), 0, m.eoe_word(6)),
+    ])
+    assert closes(model) == [(5, 1), (6, 1)]
+
+
+def test_stop_with_link_far_ahead():
+    model = make_model(threshold=0xFFFF)
+    send(model, [], ids0=[9], ids1=[9])
+    model.accept(0, m.hit_word(0, 500, 0, 0))
+    for event_id in range(10, 22):
+        model.accept(1, m.eoe_word(event_id))
+    model.write(m.CTRL, 0)
+    # link 0 finishes event 10 and follows link 1's twelve EOE words, link 1 waits
+    steps = [((True, False), 0, m.eoe_word(10))]
+    steps += [((True, False), 0, m.eoe_word(event_id)) for event_id in range(11, 22)]
+    play_stop(model, steps)
+    assert closes(model) == [(event_id, 0) for event_id in range(10, 22)]
+    assert model.read(m.LAST_EVENT0)[1] == 21
+
 def test_registers():
     model = m.NessTF()
     assert model.read(m.ID) == (m.OKAY, 0x4E544601)

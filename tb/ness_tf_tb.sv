@@ -8,7 +8,7 @@
 module ness_tf_tb;
 
   localparam int RECORDS = 32768;
-  localparam int PHASES = 16;
+  localparam int PHASES = 32;
   localparam int AHB_TIMEOUT = 4000;
   localparam int ERROR_LIMIT = 40;
   localparam real HCLK_PERIOD_NS = 4.0;
@@ -17,12 +17,15 @@ module ness_tf_tb;
 
   // record tags
   localparam logic [7:0] TAG_PHASE = 8'h01;
+  localparam logic [7:0] TAG_GAP = 8'h02;
   localparam logic [7:0] TAG_ACCESS = 8'h10;
   localparam logic [7:0] TAG_POLL = 8'h11;
   localparam logic [7:0] TAG_HIT0 = 8'h20;
   localparam logic [7:0] TAG_HIT1 = 8'h21;
   localparam logic [7:0] TAG_LEFT0 = 8'h22;
   localparam logic [7:0] TAG_LEFT1 = 8'h23;
+  localparam logic [7:0] TAG_PAUSE0 = 8'h24;
+  localparam logic [7:0] TAG_PAUSE1 = 8'h25;
   localparam logic [7:0] TAG_TRACK0 = 8'h30;
   localparam logic [7:0] TAG_TRACK1 = 8'h31;
   localparam logic [7:0] TAG_ROUTED = 8'h40;
@@ -148,6 +151,7 @@ module ness_tf_tb;
   int phase_words [PHASES][2];
   int left_words [PHASES][2];
   int events_through [PHASES][2];
+  int phase_gap [PHASES];
 
   logic [63:0] expected_tracks [2][$];
   int event_first [2][$];
@@ -155,7 +159,7 @@ module ness_tf_tb;
   logic [63:0] event_eoe [2][$];
   int routed_hits [$];
 
-  task automatic load_case();
+  task automatic load_case(string name);
     string path;
     int phase;
     int link;
@@ -164,10 +168,11 @@ module ness_tf_tb;
     logic [63:0] payload;
     bit ended;
 
-    path = {"tests/cases/", test, ".hex"};
+    path = {"tests/cases/", name, ".hex"};
     for (int index = 0; index < RECORDS; index++)
       records[index] = {TAG_END, 64'd0};
     $readmemh(path, records);
+    phase_count = 0;
     phase = 0;
     tracks = '{0, 0};
     ended = 0;
@@ -182,10 +187,12 @@ module ness_tf_tb;
           phase_start[phase] = index + 1;
           phase_words[phase] = '{0, 0};
           left_words[phase] = '{0, 0};
+          phase_gap[phase] = -1;
           events_through[phase] = '{event_eoe[0].size(), event_eoe[1].size()};
         end
         TAG_HIT0, TAG_HIT1: phase_words[phase][link]++;
         TAG_LEFT0, TAG_LEFT1: left_words[phase][link] = int'(payload);
+        TAG_GAP: phase_gap[phase] = int'(payload);
         TAG_TRACK0, TAG_TRACK1: begin
           if (payload[63]) begin
             event_first[link].push_back(expected_tracks[link].size() - tracks[link]);
@@ -216,6 +223,9 @@ module ness_tf_tb;
   logic [47:0] link_queue [2][$];
   int link_accepted [2] = '{0, 0};
   int link_eoes [2] = '{0, 0};
+  int pause_at [2][$];
+  int pause_cycles [2][$];
+  int pause_left [2] = '{0, 0};
   longint last_take_cycle = 0;
   bit link_enable = 0;
   int gap_percent = 0;
@@ -240,6 +250,16 @@ module ness_tf_tb;
         hit_valid[link] <= 1'b0;
       end else if (hit_valid[link] && hit_ready[link] !== 1'b1) begin
         hit_valid[link] <= 1'b1;
+      end else if (pause_left[link] != 0) begin
+        hit_valid[link] <= 1'b0;
+        pause_left[link]--;
+        if (pause_left[link] == 0)
+          $display("[%0d] link %0d ends its pause with %0d words still offered on link %0d", cycle, link,
+                   link_queue[1 - link].size(), 1 - link);
+      end else if (pause_at[link].size() != 0 && pause_at[link][0] == link_accepted[link]) begin
+        hit_valid[link] <= 1'b0;
+        pause_left[link] = pause_cycles[link].pop_front();
+        void'(pause_at[link].pop_front());
       end else if (gap_percent != 0 && $urandom_range(99) < gap_percent) begin
         hit_valid[link] <= 1'b0;
       end else begin
@@ -572,11 +592,17 @@ module ness_tf_tb;
 
   // traffic
   task automatic start_traffic(int phase);
+    int link;
+    if (phase_gap[phase] >= 0)
+      gap_percent = phase_gap[phase];
     for (int index = phase_start[phase]; index < phase_end[phase]; index++) begin
-      if (records[index][71:64] == TAG_HIT0)
-        link_queue[0].push_back(records[index][47:0]);
-      else if (records[index][71:64] == TAG_HIT1)
-        link_queue[1].push_back(records[index][47:0]);
+      link = int'(records[index][64]);
+      if (records[index][71:64] inside {TAG_HIT0, TAG_HIT1}) begin
+        link_queue[link].push_back(records[index][47:0]);
+      end else if (records[index][71:64] inside {TAG_PAUSE0, TAG_PAUSE1}) begin
+        pause_at[link].push_back(link_accepted[link] + link_queue[link].size());
+        pause_cycles[link].push_back(int'(records[index][63:0]));
+      end
     end
     link_enable = 1;
     if (phase_words[phase][0] + phase_words[phase][1] != 0)
@@ -595,6 +621,8 @@ module ness_tf_tb;
   // all of those events have left.
   bit watch_status = 0;
   bit waiting = 0;
+  int case_eoes [2] = '{0, 0};
+  int case_events [2] = '{0, 0};
   int status_reads = 0;
   int idle_reads = 0;
 
@@ -629,15 +657,17 @@ module ness_tf_tb;
     int closed;
     longint read_start;
     while (waiting) begin
-      closed = link_eoes[0] < link_eoes[1] ? link_eoes[0] : link_eoes[1];
+      closed = link_eoes[0] - case_eoes[0];
+      if (link_eoes[1] - case_eoes[1] < closed)
+        closed = link_eoes[1] - case_eoes[1];
       read_start = cycle;
       ahb_read(STATUS_ADDRESS, status);
       status_reads++;
       if (status[0] === 1'b1) begin
         idle_reads++;
-        if (seen_events[0] < closed || seen_events[1] < closed)
-          fail($sformatf("STATUS %h shows IDLE with %0d events closed and %0d and %0d out", status, closed,
-                         seen_events[0], seen_events[1]));
+        if (seen_events[0] - case_events[0] < closed || seen_events[1] - case_events[1] < closed)
+          fail($sformatf("STATUS %h shows IDLE with %0d events of the case closed and %0d and %0d out", status,
+                         closed, seen_events[0] - case_events[0], seen_events[1] - case_events[1]));
       end
       check_tile_idle(status, read_start);
     end
@@ -743,6 +773,9 @@ module ness_tf_tb;
     link_enable = 0;
     for (int link = 0; link < 2; link++) begin
       link_queue[link].delete();
+      pause_at[link].delete();
+      pause_cycles[link].delete();
+      pause_left[link] = 0;
       index = seen_events[link];
       want.delete();
       if (index < event_eoe[link].size())
@@ -786,8 +819,8 @@ module ness_tf_tb;
   endtask
 
   // the first access of the next phase is retried until the core serves it
-  task automatic core_reset_finish(int phase);
-    repeat (4) @(posedge hclk);
+  task automatic core_reset_finish(int phase, int settle = 4);
+    repeat (settle) @(posedge hclk);
     do_phase(phase);
     if (retry_errors == 0)
       fail("no register access ended with ERROR during the core reset");
@@ -863,6 +896,51 @@ module ness_tf_tb;
     reset_watch = 0;
   endtask
 
+  // Play the next case of a run from the core's reset state. The case before
+  // must have ended with every event out and no hit word offered.
+  task automatic next_case(string name);
+    for (int link = 0; link < 2; link++) begin
+      if (seen_events[link] != event_eoe[link].size())
+        fail($sformatf("link %0d: %0d events seen, %0d expected, before case %s", link, seen_events[link],
+                       event_eoe[link].size(), name));
+      if (link_queue[link].size() != 0 || got_tracks[link].size() != 0)
+        fail($sformatf("link %0d: %0d hit words offered and %0d track words open before case %s", link,
+                       link_queue[link].size(), got_tracks[link].size(), name));
+      seen_events[link] = event_eoe[link].size();
+    end
+
+    // drop the words left at the last stop and reset the core
+    link_enable = 0;
+    for (int link = 0; link < 2; link++) begin
+      link_queue[link].delete();
+      got_tracks[link].delete();
+      pause_at[link].delete();
+      pause_cycles[link].delete();
+      pause_left[link] = 0;
+    end
+    track_held = '0;
+    watch_status = 0;
+    stall_permille = 0;
+    reset_watch = 1;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    fork
+      watch_reset_outputs(1);
+    join_none
+    repeat (40) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    run_retry({8'd0, 1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, 1'b0, ID_ADDRESS, ID_VALUE});
+    reset_watch = 0;
+    last_event = '{32'd0, 32'd0};
+    case_eoes = link_eoes;
+    case_events = seen_events;
+    $display("[%0d] core reset before case %s", cycle, name);
+    load_case(name);
+  endtask
+
   // runs
   task automatic run_workload();
     longint first_exit;
@@ -908,6 +986,9 @@ module ness_tf_tb;
     core_reset_start(40, 1);
     core_reset_finish(2);
     run_phases(3, phase_count - 1);
+
+    next_case("core_reset_states");
+    run_core_reset_states();
   endtask
 
   task automatic run_fabric_reset();
@@ -969,6 +1050,19 @@ module ness_tf_tb;
     do_phase(2);
   endtask
 
+  // the receptor case first, from power-up with no hit sent
+  task automatic run_fabric_resets();
+    run_fabric_reset_receptor();
+    next_case("fabric_reset");
+    run_fabric_reset();
+  endtask
+
+  task automatic run_eoe_faults();
+    run_generic(40, 60);
+    next_case("surplus_eoe");
+    run_generic(30, 60, 3);
+  endtask
+
   task automatic run_reset_pulses();
     logic [31:0] expected;
     logic [31:0] value;
@@ -1007,7 +1101,10 @@ module ness_tf_tb;
       ahb_wait(waits, cut_response, value);
     join
     $display("[%0d] write cut by the core reset ended %s", cycle, response_name(cut_response));
-    core_reset_finish(3);
+    // Retry at once after an ERROR, which shows that the fabric side sees the
+    // reset. It sees it up to 3 hclk cycles late, and a one-cycle pulse keeps
+    // the core in reset for about 33 ns only.
+    core_reset_finish(3, cut_response === 1'b1 ? 0 : 4);
 
     // stale acknowledge: a receptor read on the far tile row cut by a fabric reset pulse
     for (int index = 0; index < 16; index++)
@@ -1081,6 +1178,436 @@ module ness_tf_tb;
     run_phases(9, 10);
     stop_links(11);
     run_phases(12, phase_count - 1);
+  endtask
+
+  // fabric_reset_receptor: a one-cycle fabric reset cuts an access to the
+  // tiles, and a receptor read waits in its address phase for the release
+  localparam int CUT_RECEPTOR_WRITE = 0;
+  localparam int CUT_RECEPTOR_READ = 1;
+  localparam int CUT_THRESHOLD_WRITE = 2;
+  localparam int CUT_WEIGHT_WRITE = 3;
+
+  function automatic string cut_name(int kind);
+    case (kind)
+      CUT_RECEPTOR_WRITE: return "receptor write";
+      CUT_RECEPTOR_READ: return "receptor read";
+      CUT_THRESHOLD_WRITE: return "THRESHOLD write";
+      default: return "WEIGHT write";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] known_value(logic [15:0] address);
+    if (!register_value.exists(int'(address))) begin
+      fail($sformatf("no value read from the case for %h", address));
+      return 'x;
+    end
+    return register_value[int'(address)];
+  endfunction
+
+  // The settings reach each tile at tile addresses 0x420 (THRESHOLD) and
+  // 0x400 + i (WEIGHT), which a layer 0 receptor shares in its low bits,
+  // so the read after the reset goes to that receptor.
+  task automatic cut_tile_access(int kind, int position, int tile);
+    logic [15:0] cut_address;
+    logic [15:0] next_address;
+    logic [31:0] cut_data;
+    logic [31:0] old_value;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] again;
+    logic [31:0] after;
+    logic cut_write;
+    logic cut_response;
+    logic next_response;
+    bit cut_done;
+    string outcome;
+
+    cut_write = kind != CUT_RECEPTOR_READ;
+    case (kind)
+      CUT_RECEPTOR_WRITE: begin
+        cut_address = receptor_address(tile, 0, 8 + position, 0);
+        cut_data = 32'hC0DE_0000 | 32'(tile << 8) | 32'(position);
+        next_address = cut_address;
+      end
+      CUT_RECEPTOR_READ: begin
+        cut_address = receptor_address(tile, 0, 8 + position, 1);
+        cut_data = 32'd0;
+        next_address = receptor_address(7 - tile, 0, 8 + position, 2);
+      end
+      CUT_THRESHOLD_WRITE: begin
+        cut_address = THRESHOLD_ADDRESS;
+        cut_data = 32'h0000_7000 | 32'(tile << 4) | 32'(position);
+        next_address = receptor_address(tile, 0, 4, 0);
+      end
+      default: begin
+        cut_address = weight_address(8 + position);
+        cut_data = 32'h0000_0080 | 32'(tile << 3) | 32'(position);
+        next_address = receptor_address(tile, 0, 1, position);
+      end
+    endcase
+    old_value = known_value(cut_address);
+    expected = known_value(next_address);
+
+    fabric_reset_during(cut_write, cut_address, cut_data, position - 1, 1, 1'b0, next_address, 32'd0, cut_done,
+                        cut_response, next_response, value);
+    outcome = $sformatf("hresetn sampled low at E%0d during a %s of %h, tile %0d", position, cut_name(kind),
+                        cut_address, tile);
+    if (next_response !== 1'b0)
+      fail($sformatf("%s: receptor read of %h in the first cycle after the release ended with ERROR", outcome,
+                     next_address));
+    else if (kind == CUT_RECEPTOR_WRITE ? !(value === old_value || value === cut_data) : value !== expected)
+      fail($sformatf("%s: receptor read of %h in the first cycle after the release returned %h, expected %h%s",
+                     outcome, next_address, value, expected,
+                     kind == CUT_RECEPTOR_WRITE ? $sformatf(" or %h", cut_data) : ""));
+
+    // check that the cut access left one value, the old or the new one
+    ahb_read(next_address, again);
+    if (next_response === 1'b0 && again !== value)
+      fail($sformatf("%s: receptor %h read %h after the release and %h next", outcome, next_address, value, again));
+    if (cut_write) begin
+      ahb_read(cut_address, after);
+      if (!(after === old_value || after === cut_data))
+        fail($sformatf("%s: cut write left %h, expected %h or %h", outcome, after, old_value, cut_data));
+      if (cut_done && cut_response === 1'b0 && after !== cut_data)
+        fail($sformatf("%s: write ended OKAY before the reset but was not done", outcome));
+      register_value[int'(cut_address)] = after;
+    end
+    ahb_read(STATUS_ADDRESS, value);
+    if (value !== 32'h0000_FF03)
+      fail($sformatf("%s: STATUS %h afterwards, expected IDLE and STOPPED", outcome, value));
+    $display("[%0d] %s: %s, next read OKAY", cycle, outcome,
+             cut_done ? "ended before the reset" : !cut_write ? "cut" : after === cut_data ? "done" : "not done");
+  endtask
+
+  task automatic run_fabric_reset_receptor();
+    run_phases(0, phase_count - 1);
+    for (int kind = CUT_RECEPTOR_WRITE; kind <= CUT_WEIGHT_WRITE; kind++)
+      for (int position = 1; position <= 5; position++)
+        for (int tile = 0; tile < 8; tile += 7)
+          cut_tile_access(kind, position, tile);
+  endtask
+
+  // core_reset_states: rst_n falls at a swept time around two pipelined
+  // transfers. The first is one of the kinds below, the second reads ID with
+  // its address phase in the first one's last cycle, or an unmapped address
+  // after an unmapped read.
+  localparam int STATE_ID_READ = 0;
+  localparam int STATE_WINDOW_READ = 1;
+  localparam int STATE_RECEPTOR_READ = 2;
+  localparam int STATE_RECEPTOR_WRITE = 3;
+  localparam int STATE_UNMAPPED_READ = 4;
+  localparam int STATE_UNMAPPED_PAIR = 5;
+  localparam int STATE_KINDS = 6;
+  localparam real FALL_STEP_NS = 0.7;
+  localparam logic [15:0] UNMAPPED_ADDRESS = 16'h0050;
+
+  // states of the slave when rst_n falls
+  localparam int AT_ADDRESS = 0;
+  localparam int AT_DATA = 1;
+  localparam int AT_CORE_BUSY = 2;
+  localparam int AT_CORE_DONE = 3;
+  localparam int AT_WAITING = 4;
+  localparam int AT_ERROR_FIRST = 5;
+  localparam int AT_ERROR_SECOND = 6;
+  localparam int AT_ERROR_NEXT = 7;
+  localparam int AT_IDLE = 8;
+  localparam int AT_STATES = 9;
+
+  int state_hits [AT_STATES];
+  int cut_okay = 0;
+  int cut_error = 0;
+  int fewest_waits [STATE_KINDS][2];
+  int most_waits [STATE_KINDS][2];
+  int done_served = 0;
+
+  function automatic string state_name(int state);
+    case (state)
+      AT_ADDRESS: return "address phase";
+      AT_DATA: return "data phase, crossing not started";
+      AT_CORE_BUSY: return "waiting, core not done";
+      AT_CORE_DONE: return "waiting, core done";
+      AT_WAITING: return "waiting, core done or not";
+      AT_ERROR_FIRST: return "ERROR, first cycle";
+      AT_ERROR_SECOND: return "ERROR, second cycle";
+      AT_ERROR_NEXT: return "ERROR, second cycle with the next address";
+      default: return "idle";
+    endcase
+  endfunction
+
+  function automatic string state_kind_name(int kind);
+    case (kind)
+      STATE_ID_READ: return "ID read";
+      STATE_WINDOW_READ: return "WINDOW read";
+      STATE_RECEPTOR_READ: return "receptor read";
+      STATE_RECEPTOR_WRITE: return "receptor write";
+      STATE_UNMAPPED_READ: return "unmapped read";
+      default: return "unmapped read pair";
+    endcase
+  endfunction
+
+  // classify from the ports; a data phase is refined once its response is known
+  function automatic int port_state();
+    logic next_address;
+    next_address = hsel === 1'b1 && htrans === HTRANS_NONSEQ;
+    if (hresp === 1'b1)
+      return hreadyout !== 1'b1 ? AT_ERROR_FIRST : next_address ? AT_ERROR_NEXT : AT_ERROR_SECOND;
+    if (hreadyout === 1'b1)
+      return next_address ? AT_ADDRESS : AT_IDLE;
+    return AT_DATA;
+  endfunction
+
+  // The crossing takes the write data, so it cannot start before the first
+  // edge of the data phase. An access that ends OKAY after the fall was done
+  // by the core before its reset. Otherwise the undisturbed wait states
+  // decide, with one cycle of margin for the clock phase: the core's done
+  // reaches hreadyout in 3 hclk cycles, so the core is not done 4 cycles
+  // before the fewest, and is done 1 cycle before the most.
+  function automatic int data_state(realtime fall_time, realtime address_edge, logic response, int fewest,
+                                    int most);
+    if (fall_time < address_edge + HCLK_PERIOD_NS)
+      return AT_DATA;
+    if (response === 1'b0)
+      done_served++;
+    if (response === 1'b0 || fall_time >= address_edge + (most - 1) * HCLK_PERIOD_NS)
+      return AT_CORE_DONE;
+    if (fall_time < address_edge + (fewest - 4) * HCLK_PERIOD_NS)
+      return AT_CORE_BUSY;
+    return AT_WAITING;
+  endfunction
+
+  // check one response of a cut pair
+  function automatic void check_cut_response(string where, int kind, logic [15:0] address, logic response,
+                                             logic [31:0] rdata, int waits, realtime taken, logic [31:0] expected,
+                                             realtime fall_time, realtime rise_time);
+    string what;
+    what = $sformatf("%s: %s of %h", where, state_kind_name(kind), address);
+    if ($isunknown(response)) begin
+      fail($sformatf("%s: unknown response", what));
+      return;
+    end
+    // The fabric side sees the reset at most a clk cycle and 3 hclk cycles
+    // after the fall, and the core stays in reset 32 clk cycles after the rise.
+    if (response === 1'b0 && taken >= fall_time + period_ns + 3 * HCLK_PERIOD_NS && taken < rise_time + 32 * period_ns)
+      fail($sformatf("%s: address taken %0.1f ns after rst_n fell, while the core is in reset, ended OKAY", what,
+                     taken - fall_time));
+    if (kind >= STATE_UNMAPPED_READ) begin
+      if (response !== 1'b1)
+        fail($sformatf("%s: ended OKAY", what));
+      return;
+    end
+    if (response === 1'b1) begin
+      cut_error++;
+      return;
+    end
+    cut_okay++;
+    if (waits == 0)
+      fail($sformatf("%s: OKAY with no wait state, so the transfer never reached the core", what));
+    if (kind != STATE_RECEPTOR_WRITE && rdata !== expected)
+      fail($sformatf("%s: OKAY with %h, expected %h", what, rdata, expected));
+  endfunction
+
+  // read until the core serves again, which it must from 3 hclk cycles after the core reset ends
+  task automatic core_reset_recover(string where, realtime rise_time);
+    logic response;
+    logic [31:0] value;
+    int waits;
+    int refused;
+    realtime start_time;
+    realtime served_from;
+    served_from = rise_time + 40 * period_ns + 3 * HCLK_PERIOD_NS;
+    refused = 0;
+    forever begin
+      ahb_align();
+      start_time = $realtime + HCLK_PERIOD_NS - SKEW_NS;
+      ahb_address(1'b0, ID_ADDRESS);
+      ahb_wait(waits, response, value);
+      ahb_release();
+      ahb_wait(waits, response, value);
+      if (response === 1'b0) begin
+        if (value !== ID_VALUE)
+          fail($sformatf("%s: ID reads %h after the core reset", where, value));
+        break;
+      end
+      refused++;
+      if (start_time >= served_from || refused > 100) begin
+        fail($sformatf("%s: read of ID with its address taken %0.1f ns after rst_n rose ended with ERROR", where,
+                       start_time - rise_time));
+        break;
+      end
+    end
+    value = '0;
+    for (int tries = 0; tries < 100 && value[1:0] !== 2'b11; tries++)
+      ahb_read(STATUS_ADDRESS, value);
+    if (value[1:0] !== 2'b11)
+      fail($sformatf("%s: STATUS %h after the core reset, expected IDLE and STOPPED", where, value));
+  endtask
+
+  // one pair of transfers with rst_n falling offset ns after the first one's address edge
+  task automatic cut_pair(int kind, int trial, real offset, int low_cycles);
+    logic [15:0] address;
+    logic [15:0] next_address;
+    int next_kind;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic response [2];
+    logic [31:0] rdata [2];
+    int waits [2];
+    realtime taken [2];
+    realtime address_edge;
+    realtime fall_time;
+    realtime rise_time;
+    int state;
+    string where;
+
+    // set up the transfer
+    data = 32'd0;
+    case (kind)
+      STATE_ID_READ: begin
+        address = ID_ADDRESS;
+        expected = ID_VALUE;
+      end
+      STATE_WINDOW_READ: begin
+        address = window_address(trial % 8, 6);
+        expected = 32'h6000_0000 | 32'(trial);
+        ahb_write(address, expected);
+      end
+      STATE_RECEPTOR_READ: begin
+        address = receptor_address(7, 0, 15, trial % 8);
+        expected = known_value(address);
+      end
+      STATE_RECEPTOR_WRITE: begin
+        address = receptor_address(trial % 2 == 0 ? 0 : 7, 0, trial % 2 == 0 ? 0 : 15, trial % 8);
+        old_value = known_value(address);
+        data = 32'hA000_0000 | 32'(trial << 8) | 32'(kind);
+        expected = data;
+      end
+      default: begin
+        address = UNMAPPED_ADDRESS;
+        expected = 32'd0;
+      end
+    endcase
+
+    next_kind = kind == STATE_UNMAPPED_PAIR ? STATE_UNMAPPED_READ : STATE_ID_READ;
+    next_address = kind == STATE_UNMAPPED_PAIR ? UNMAPPED_ADDRESS : ID_ADDRESS;
+
+    // address phase of the first transfer from edge - hclk to edge
+    ahb_align();
+    address_edge = $realtime - SKEW_NS + HCLK_PERIOD_NS;
+    fork
+      begin
+        #(address_edge + offset - $realtime);
+        state = port_state();
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        repeat (low_cycles) @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+      end
+      begin
+        ahb_address(kind == STATE_RECEPTOR_WRITE, address);
+        ahb_wait(waits[0], response[0], rdata[0]);
+        taken[0] = $realtime - SKEW_NS;
+        ahb_address(1'b0, next_address);
+        hwdata = data;
+        ahb_wait(waits[0], response[0], rdata[0]);
+        taken[1] = $realtime - SKEW_NS;
+        ahb_release();
+        hwdata = 32'd0;
+        ahb_wait(waits[1], response[1], rdata[1]);
+      end
+    join
+
+    // refine a fall in a data phase
+    if (state == AT_DATA && fall_time < taken[1])
+      state = data_state(fall_time, taken[0], response[0], fewest_waits[kind][0], most_waits[kind][0]);
+    else if (state == AT_DATA)
+      state = data_state(fall_time, taken[1], response[1], fewest_waits[kind][1], most_waits[kind][1]);
+    state_hits[state]++;
+
+    where = $sformatf("rst_n fell %0.2f ns after the address edge (%s), low %0d clk cycles", offset,
+                      state_name(state), low_cycles);
+    check_cut_response(where, kind, address, response[0], rdata[0], waits[0], taken[0], expected, fall_time,
+                       rise_time);
+    check_cut_response(where, next_kind, next_address, response[1], rdata[1], waits[1], taken[1], ID_VALUE,
+                       fall_time, rise_time);
+    core_reset_recover(where, rise_time);
+
+    // a cut write may have been done, and one that ended OKAY was
+    if (kind == STATE_RECEPTOR_WRITE) begin
+      ahb_read(address, value);
+      if (!(value === old_value || value === data))
+        fail($sformatf("%s: receptor write to %h left %h, expected %h or %h", where, address, value, old_value, data));
+      if (response[0] === 1'b0 && value !== data)
+        fail($sformatf("%s: receptor write to %h ended OKAY but left %h", where, address, value));
+      register_value[int'(address)] = value;
+    end
+    $display("[%0d] %s at %0.2f ns (%s): %s %0d wait states, then %s %s %0d wait states", cycle,
+             state_kind_name(kind), offset, state_name(state), response_name(response[0]), waits[0],
+             state_kind_name(next_kind), response_name(response[1]), waits[1]);
+  endtask
+
+  task automatic run_core_reset_states();
+    logic response [2];
+    logic [31:0] rdata;
+    int waits [2];
+    int trial;
+    real span;
+    realtime start;
+    string missing;
+
+    run_phases(0, phase_count - 1);
+    trial = 0;
+    for (int kind = 0; kind < STATE_KINDS; kind++) begin
+      // time the pair undisturbed at a few clock phases, then sweep the fall over it
+      span = 0.0;
+      fewest_waits[kind] = '{AHB_TIMEOUT, AHB_TIMEOUT};
+      most_waits[kind] = '{0, 0};
+      for (int pass = 0; pass < 4; pass++) begin
+        ahb_align();
+        start = $realtime - SKEW_NS + HCLK_PERIOD_NS;
+        ahb_address(kind == STATE_RECEPTOR_WRITE, kind == STATE_RECEPTOR_WRITE ? receptor_address(7, 0, 15, 0) :
+                          kind == STATE_RECEPTOR_READ ? receptor_address(7, 0, 15, 1) :
+                          kind >= STATE_UNMAPPED_READ ? UNMAPPED_ADDRESS : ID_ADDRESS);
+        ahb_wait(waits[0], response[0], rdata);
+        ahb_address(1'b0, kind == STATE_UNMAPPED_PAIR ? UNMAPPED_ADDRESS : ID_ADDRESS);
+        hwdata = known_value(receptor_address(7, 0, 15, 0));
+        ahb_wait(waits[0], response[0], rdata);
+        ahb_release();
+        ahb_wait(waits[1], response[1], rdata);
+        for (int index = 0; index < 2; index++) begin
+          if (waits[index] < fewest_waits[kind][index])
+            fewest_waits[kind][index] = waits[index];
+          if (waits[index] > most_waits[kind][index])
+            most_waits[kind][index] = waits[index];
+        end
+        if ($realtime - SKEW_NS - start > span)
+          span = $realtime - SKEW_NS - start;
+        repeat (pass + 1) @(posedge clk);
+      end
+      $display("[%0d] %s and its next transfer take up to %0.1f ns undisturbed, %0d to %0d and %0d to %0d wait states",
+               cycle, state_kind_name(kind), span, fewest_waits[kind][0], most_waits[kind][0], fewest_waits[kind][1],
+               most_waits[kind][1]);
+
+      // Start off the hclk grid, so that rst_n never falls on an hclk edge.
+      for (real offset = -HCLK_PERIOD_NS + 2 * SKEW_NS + 0.05; offset < span; offset += FALL_STEP_NS) begin
+        cut_pair(kind, trial, offset, trial % 2 == 0 ? 1 : 40);
+        trial++;
+      end
+    end
+
+    missing = "";
+    for (int state = 0; state < AT_STATES; state++) begin
+      $display("[%0d] rst_n fell %0d times in state: %s", cycle, state_hits[state], state_name(state));
+      if (state_hits[state] == 0 && state != AT_IDLE && state != AT_WAITING)
+        missing = {missing, " ", state_name(state), ";"};
+    end
+    if (missing != "")
+      fail({"core_reset_states: rst_n never fell in these states:", missing});
+    $display("[%0d] %0d cut pairs: %0d transfers ended OKAY and %0d with ERROR, %0d served after a fall while waiting",
+             cycle, trial, cut_okay, cut_error, done_served);
   endtask
 
   task automatic run_generic(int gap, int ready, int stall = 0);
@@ -1356,10 +1883,12 @@ module ness_tf_tb;
   endtask
 
   // Cut a read of LAST_EVENT with rst_n, a number of hclk edges and a part of
-  // a cycle into its data phase. A read that still holds hreadyout low when
-  // rst_n falls is waiting in the crossing and must end with ERROR. One that
-  // has ended returns the ID that its link held.
+  // a cycle into its data phase. The fabric side sees the core reset up to 3
+  // hclk cycles late, so a read that still holds hreadyout low when rst_n
+  // falls ends with ERROR, or OKAY with the ID if the core had done it. One
+  // that has ended returns the ID that its link held.
   int cut_waiting = 0;
+  int cut_waiting_okay = 0;
   int cut_ended = 0;
 
   task automatic last_event_cut_read(int link, int edges, real fraction, int low_cycles);
@@ -1390,9 +1919,12 @@ module ness_tf_tb;
 
     if (waiting) begin
       cut_waiting++;
-      if (response !== 1'b1)
-        fail($sformatf("%s: ended OKAY with %h after %0d wait states, although it was waiting in the crossing",
-                       where, value, waits));
+      if (response === 1'b0) begin
+        cut_waiting_okay++;
+        check_last_event(link, value, held, first, where);
+      end else if (response !== 1'b1) begin
+        fail($sformatf("%s: unknown response after %0d wait states", where, waits));
+      end
     end else begin
       cut_ended++;
       if (response !== 1'b0)
@@ -1661,8 +2193,8 @@ module ness_tf_tb;
     if (cut_waiting == 0 || cut_ended == 0)
       fail($sformatf("cut reads: %0d waiting and %0d ended when rst_n fell, expected some of each", cut_waiting,
                      cut_ended));
-    $display("[%0d] cut reads: %0d waiting in the crossing, %0d ended before rst_n fell", cycle, cut_waiting,
-             cut_ended);
+    $display("[%0d] cut reads: %0d waiting in the crossing (%0d of them served), %0d ended before rst_n fell",
+             cycle, cut_waiting, cut_waiting_okay, cut_ended);
     id = new_id();
     expect_event(id, 1'b0);
     offer_event(0, id, 10);
@@ -1824,6 +2356,7 @@ module ness_tf_tb;
     void'($urandom(seed));
     case (test)
       "workload": watchdog_us = 200.0;
+      "core_reset": watchdog_us = 250.0;
       default: watchdog_us = 150.0;
     endcase
     $display("[0] test %s, clk period %0.3f ns, hclk period %0.1f ns, seed %0d", test, period_ns, HCLK_PERIOD_NS,
@@ -1831,7 +2364,8 @@ module ness_tf_tb;
     case (test)
       "last_event", "last_event_reset", "last_event_follow", "last_event_lost", "last_event_stop",
       "last_event_fabric", "last_event_core", "last_event_tiles": ;
-      default: load_case();
+      "fabric_reset": load_case("fabric_reset_receptor");
+      default: load_case(test);
     endcase
     fork
       clock_loop();
@@ -1841,11 +2375,11 @@ module ness_tf_tb;
     case (test)
       "workload": run_workload();
       "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
+      "fabric_reset": run_fabric_resets();
       "reset_pulses": run_reset_pulses();
       "prompt_tracks": run_generic(30, 50, 3);
       "sparse_events": run_generic(30, 50, 3);
-      "dropped_eoe": run_generic(40, 60);
+      "dropped_eoe": run_eoe_faults();
       "overflow": run_generic(10, 80, 3);
       "receptor_access": run_receptor_access();
       "register_map": run_generic(0, 100);
