@@ -550,6 +550,17 @@ in place of a count, was first built as a functional ECO on the routed top
 (record 019). From release 1.2 it is part of ``rtl/``, byte for byte the
 ECO's patched RTL. The tile's RTL is unchanged.
 
+Release 1.3 mends three faults of the hub, each found by a failing case
+(record 024). The stop rule now reads a record of the mergers' EOE pairing
+(``tf_eoe_pair``, cbed8e1), because a surplus EOE with a repeated ID left
+the old rule, which compared the links' last IDs, stopped while every merger
+waited. The stations' idle level leaves out the configuration bus (9fb1e00),
+because a tile access held ``STATUS.IDLE`` low for about 20 cycles and a
+receptor access right after it was refused. The ``hclk`` side takes the
+core's reset state through a synchronizer that the core reset does not
+clear (1df7459), because the clear reached the AHB slave between ``hclk``
+edges. The tile's RTL is unchanged.
+
 Floorplan
 ---------
 

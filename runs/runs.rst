@@ -632,3 +632,33 @@ design area that the flow reports (with the macros).
      - 0
      - 196,972 (die)
      - d73f1d2
+   * - 024
+     - top
+     - crossings of release 1.2's top, narrowed waiver: FAIL (18 unlisted)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1df7459
+   * - 024
+     - top
+     - to GDS with the mended hub; sign-off PASS in every check run
+     - +46.6
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 196,972 (die)
+     - 28b7845
+   * - 024
+     - tile
+     - whole sign-off with ``--record``, PASS, figures unchanged
+     - +16.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 19,133
+     - 28b7845
