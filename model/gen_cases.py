@@ -955,6 +955,20 @@ def surplus_eoe():
     pending(first[0] + second[0], first[1] + second[1])
     expect_closes([(0x0700 + number, 0) for number in range(12)])
     stopped()
+
+    # link 1 takes event 0x801 and then EOE 0x800 again while link 0 is still
+    # after 0x800, and RUN is cleared with both links on the same last ID
+    case.new_phase()
+    case.set_run(1)
+    first, second = event_words(0x0800), event_words(0x0801)
+    case.traffic(first[0], first[1] + second[1] + [case.eoe(0x0800)])
+    case.new_phase()
+    case.set_run(0)
+    third, fourth = event_words(0x0802), event_words(0x0803)
+    case.traffic(second[0] + third[0] + fourth[0], third[1] + fourth[1])
+    pending(fourth[0], fourth[1])
+    expect_closes([(0x070C, 0), (0x070D, 0), (0x0800, 0), (0x0801, 0), (0x0800, 1), (0x0802, 1)])
+    stopped()
     case.save()
 
 
