@@ -662,3 +662,23 @@ design area that the flow reports (with the macros).
      - 0
      - 19,133
      - 28b7845
+   * - 025
+     - tile
+     - whole sign-off, PASS (release bars), release 1.3
+     - +16.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 19,133
+     - 500b929
+   * - 025
+     - top
+     - whole sign-off, PASS (release bars), release 1.3
+     - +46.6
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 196,972 (die)
+     - 500b929

@@ -1,0 +1,96 @@
+Whole sign-off that releases 1.3
+================================
+
+One ``make signoff`` from a clean clone of commit 500b929, beside the
+locked limits, into an empty build folder::
+
+    make signoff NUM_CORES=6 SIGNOFF_TILE_JOBS=6 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--release
+
+It began with an empty ``build/`` and ended 65 minutes later with exit 0.
+The tile's sign-off took about 30 minutes at 6 jobs, the top's 31 minutes at 12
+jobs after it, and the own checks 2 minutes. Two earlier starts of this run
+gave no verdict: one on 377148b was cut off by a restart of the machine
+during the top's sign-off, and one was stopped when the older-ID part of the
+surplus EOE case was added (500b929), which changes the bench and not the
+layouts.
+
+Layout
+------
+
+Both levels came out byte for byte as the development layouts of run
+record 024, on which the record rows of 377148b were written; the tile is
+release 1.2's::
+
+    c76ca326960a7add0de553089ad0df5db36480e6  tf_tile 6_final.def
+    7e2aba3aa4607e79a52b32f4ac15d49bbb8ec7f6  ness_tf 6_final.def
+    5d6985202cf9b8b5aca480b84986e22bf7217bf1  ness_tf 6_final.v
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS tf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ness_tf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at both levels against the rows of 377148b, and the
+levels check found the tile's run PASS, so that each tile counts with its
+33.39 mW. The crossing check passed with the narrowed reset waiver (7 of 7
+items), and the bench passed its 16 items with the twelve runs.
+
+=============================  ==========================  ==========================
+Figure                         tf_tile                     ness_tf
+=============================  ==========================  ==========================
+setup, slow corner             +16.9 ps (1.2: +16.9)       +46.6 ps (1.2: +32.9)
+hold, fast corner              +6.8 ps (1.2: +6.8)         +15.0 ps (1.2: +15.0)
+power at the workload          33.39 mW (1.2: 33.39)       273.70 mW (1.2: 273.45)
+static drop, VDD / VSS         0.30% / 0.30%               1.45% / 1.31%
+cell area                      6,686.8 um2 (1.2: same)     8,089.9 um2 (1.2: 7,830.0)
+cells placed                   38,501 (1.2: same)          53,358 (1.2: 52,656)
+wire length                    362,688 um (1.2: same)      934,965 um (1.2: 931,962)
+mutants, all / control         96.7% / 95.0%               100% / 85%
+lines / branches covered       99.0% / 98.5%               99.5% / 98.8%
+port skew, slow / fast         14.0 ps / 10.9 ps           26.3 ps / 20.8 ps
+=============================  ==========================  ==========================
+
+The top's control mutants fell from 90% to 85% with survivor 107 (row 1's
+station takes its track chains as idle), argued equivalent in run record
+024 and not proved.
+
+Own checks
+----------
+
+Every own check passed::
+
+    latency bench: passed
+    reset x: 4 passed, 0 failed
+    scan: 0 failed
+    flat_timing: func slow passed      (setup +52.0 ps, ports aside)
+    flat_timing: func fast passed      (hold +12.1 ps)
+    flat_timing: shift slow passed
+    flat_timing: shift fast passed
+    check_targets: passed
+    bus_plan: passed
+    spare check of tf_tile: passed
+    spare check of ness_tf: passed
+
+The layout targets: tile utilization 60.8% routed, die aspect 1.827,
+channels 8.142 um, SLVT 4.4% of cells and 2.2% of area over the eight tiles
+and the top, scan chains 1,321 to 1,322 in the tile, 2,971 to 2,973
+(``clk``) and 102 (``hclk``) at the top. The top's worst setup path in the
+sign-off runs from ``scan_in[27]`` into a tile, a port path that flat timing
+leaves out. The spare check found 1,064 spares at the top (1.99% of 53,358
+cells), every spine cell within 40 um of each kind, and 2,156 of the 3,297
+cells outside the spine farther than 40 um from a spare of some kind.
+
+Hand-off
+--------
+
+``make handoff-views NUM_CORES=3`` wrote the views of both levels and the
+spare table in the same clone after the sign-off, in 2 minutes 43
+seconds, exit 0. Every hand-off check passed: the top's Liberty views
+within 0.97 ps of the routed block at every corner, the tile's within
+0.48 ps, both LEF abstracts, the constraints of both modes, and
+``spares.csv`` equal to ``doc/spares.csv``.
+
+Not run here: CI on 500b929 or later.
