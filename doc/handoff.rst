@@ -14,6 +14,9 @@ development layouts of release 1.2 (run record 022), which the release run
 rebuilt byte for byte, every check of `Checks`_ passed, the top's Liberty
 views within 1.06 ps of the routed block at every corner and the tile's
 within 0.48 ps (``make handoff-views NUM_CORES=3``, 5 minutes 40 seconds).
+In release 1.3's release run (run record 025) the same command passed
+every check in 2 minutes 43 seconds, the top's views within 0.97 ps and
+the tile's within 0.48 ps.
 Release 1.1's views, from the layout of its functional ECO, are written at
 its own commit, 6d108c7.
 

@@ -13,6 +13,33 @@ Every figure below names the run or commit that gave it, and the items
 still open are listed at the end. "Ness-TF release notes" give the sign-off
 verdict of each level.
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of the hub in release 1.2 and builds the top
+again; the tile is release 1.2's, byte for byte (run record 025). Ports, pin
+places, outline, supply straps, bumps, port budgets, modes and the register
+map are unchanged. What changes for you:
+
+* Once ``RUN`` is cleared, the hit links stop where the mergers wait for no
+  EOE ("Ness-TF interface, Run control"). A surplus EOE with a repeated or
+  older ID no longer leaves the array stopped but never idle.
+* ``STATUS.IDLE`` no longer falls during a register access to the tiles, so
+  a receptor access right after another access, or right after a fabric
+  reset, is served.
+* The fabric side sees the core's reset state through an ``hclk``
+  synchronizer that the core reset does not clear. An access that the core
+  had finished when ``rst_n`` fell can end OKAY with its data, and one still
+  waiting when the fabric side sees the reset ends with ERROR
+  (`Resets`_).
+* The ``clk`` chains hold 2,971 to 2,973 flops and chain 32 holds 102. The
+  insertion delay of ``clk`` is 625.3 ps at the slow corner and 408.3 ps
+  at the fast corner, and that of ``hclk`` 79.9 and 45.5 ps (the top's
+  sign-off in run record 025).
+
+Take every view of release 1.3 together; none can be mixed with release
+1.2's.
+
 Release 1.2
 -----------
 
@@ -129,15 +156,17 @@ the next one. The block's clock tree takes time to get there from the pin.
 The sign-off's timing gives this insertion delay, the mean clock arrival
 at the block's registers, which the port budgets count from (release 1.0 on
 the layout of c224024, run record 016; release 1.2 on its development
-layout, byte for byte the release layout, run record 022):
+layout, byte for byte the release layout, run record 022; release 1.3 in
+its release run, run record 025):
 
-========  ==================  ==================  ==================  ==================
-Corner    ``clk``, 1.0        ``clk``, 1.2        ``hclk``, 1.0       ``hclk``, 1.2
-========  ==================  ==================  ==================  ==================
-slow      655.1 ps            627.3 ps            84.3 ps             82.9 ps
-typical   513.9 ps            489.3 ps            60.9 ps             59.8 ps
-fast      432.0 ps            409.5 ps            48.4 ps             47.1 ps
-========  ==================  ==================  ==================  ==================
+========  ============  ============  ============  ============  ============  ============
+Corner    ``clk``, 1.0  ``clk``, 1.2  ``clk``, 1.3  ``hclk``,     ``hclk``,     ``hclk``,
+                                                    1.0           1.2           1.3
+========  ============  ============  ============  ============  ============  ============
+slow      655.1 ps      627.3 ps      625.3 ps      84.3 ps       82.9 ps       79.9 ps
+typical   513.9 ps      489.3 ps      487.8 ps      60.9 ps       59.8 ps       57.8 ps
+fast      432.0 ps      409.5 ps      408.3 ps      48.4 ps       47.1 ps       45.5 ps
+========  ============  ============  ============  ============  ============  ============
 
 Your clock tree must balance this. Deliver ``clk`` to the block's pin that
 much earlier than to the registers that drive or take the hit and track
@@ -200,8 +229,8 @@ the two levels because the tile's grid hangs from the top's M7 straps:
 =========================================  =====  ===============================  ======================
 Level                                      Limit  Measured                         Run
 =========================================  =====  ===============================  ======================
-tile, from its M6 supply pins              1.0%   0.42% VDD, 0.46% VSS             release run
-top, from the M9 feed points to the tiles  2.0%   1.44% VDD, 1.30% VSS             release run
+tile, from its M6 supply pins              1.0%   0.30% VDD, 0.30% VSS             run record 025
+top, from the M9 feed points to the tiles  2.0%   1.45% VDD, 1.31% VSS             run record 025
 and the spine cells
 =========================================  =====  ===============================  ======================
 
@@ -299,9 +328,9 @@ Ports                       Clock       Chain
 ``scan_out[32]``
 ==========================  ==========  ====================================================
 
-The ``clk`` chains hold 2,943 to 2,945 flops in release 1.0 and 2,955 to
-2,957 in release 1.2, and chain 32 holds 102 (scan shift simulation of every
-chain in each release run). Every flop is an SDFH, which has
+The ``clk`` chains hold 2,943 to 2,945 flops in release 1.0, 2,955 to
+2,957 in release 1.2 and 2,971 to 2,973 in release 1.3, and chain 32 holds
+102 (scan shift simulation of every chain in each release run). Every flop is an SDFH, which has
 only an inverted output, so each chain inverts at every flop. Shift both
 clocks at 10 ns (100 MHz) with ``scan_en`` and ``scan_mode`` high.
 

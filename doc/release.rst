@@ -36,6 +36,11 @@ at both levels on those layouts.
      - run record 023
      - d73f1d2
      - run record 023
+   * - 1.3
+     - 500b929, the top built again with three hub faults mended
+     - run record 025
+     - 500b929
+     - run record 025
 
 Verdicts
 --------
@@ -331,6 +336,85 @@ Open items of release 1.2:
   ran once, in run record 022, and did not clear its violation), the top's view cannot carry the bound
   on ``rst_n``, the tile's views come from the router's extraction, and the
   mutant proofs of the reset faults rest on argued rules.
+
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of release 1.2's hub and builds the top
+again (run record 024). The tile is release 1.2's, byte for byte. Nothing
+changes at the pins, in the register map or in the port budgets:
+
+* Once ``RUN`` is cleared, the links stop by a record of the mergers' EOE
+  pairing in the hub, so a surplus EOE with a repeated or older ID no
+  longer leaves the array stopped and never idle.
+* The stations' idle level leaves out the configuration bus, so a receptor
+  access right after a tile access, or after a fabric reset that cut one
+  off, is served.
+* The ``hclk`` side sees the core's reset state through a synchronizer that
+  the core reset does not clear, and the crossing waiver lets ``rst_n``
+  clear only the core's own synchronizers.
+
+Release 1.3 is released at commit 500b929. One ``make signoff`` from a
+clean clone of 500b929, beside the locked limits and from an empty
+``build/``, built and signed off both levels with the release bars and ran
+every own check (run record 025)::
+
+    make signoff NUM_CORES=6 SIGNOFF_TILE_JOBS=6 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--release
+    make handoff-views NUM_CORES=3
+
+The first took 65 minutes in run record 025 and ended with exit 0::
+
+    SIGNOFF PASS tf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ness_tf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed: the latency bench, the four-state reset check, the
+scan shift of every chain, flat timing in both modes at both corners
+(+52.0 ps setup, +12.1 ps hold), the layout and scan targets, the bus plan
+and the spare check of both levels. Both layouts are byte for byte those of
+run record 024, on which the record rows were written (377148b); the record
+check passed at both levels. The figures beside release 1.2's are in the
+README's targets table and in run record 025. The hand-off views were
+written by the second command in the same clone.
+
+Open items of release 1.3:
+
+* Control mutant 107 of the top (row 1's station takes its track chains as
+  idle) survives the bench. It is argued equivalent, since a word waits in
+  that chain only while a stage downstream of it is full and keeps
+  ``STATUS.IDLE`` low, but it is not proved.
+* The bench cannot show the fault of release 1.2's reset crossing; the
+  sign-off's crossing check is the test that fails on it. The slave states
+  that ``core_reset`` reaches while the core works on an access are known
+  from the bench's timing, not from the ports.
+* Release 1.2's open items stand: the top's cells outside the spine are not
+  held to the spares' 40 um bound (2,156 of 3,297 lie farther than 40 um
+  from a spare of some kind, up to 150 um), no metal-only ECO has been made
+  on the spares, the tile's flow reads its own output budgets as the router
+  counts them, the ECO's retry after a pin without access has never run,
+  the top's view cannot carry the bound on ``rst_n``, the tile's views come
+  from the router's extraction, and the mutant proofs of the reset faults
+  rest on argued rules.
+
+Since release 1.2
+-----------------
+
+These changes came after d73f1d2 and leave the layouts of 1.2 as they are:
+the README, release notes, integration notes and hand-off guide name 1.2 as
+the current release (8033a66, b7d8fd1); the clock power script reads its
+report in the session (bc72bc1).
+
+The changes after that build release 1.3, released at 500b929 (run records
+024 and 025, and `Release 1.3`_):
+
+* Documents only: two false statements and nine gaps of the specification
+  (e9f2ebb).
+* The hub's three mends (1df7459, 9fb1e00, cbed8e1), the reference model's
+  stop rule (a836bfe), the documents (e440192), the hit switch model with
+  wrong EOE IDs (de70ba2), and the bench cases within the twelve runs
+  (28b7845).
+* The top's record rows on the new top's development layout (377148b).
+* The older-ID shape of protocol case P14 in the bench's surplus EOE case
+  (500b929).
 
 Since release 1.1
 -----------------

@@ -4,7 +4,7 @@ Functional ECO scripts
 These scripts made release 1.1, a functional ECO on release 1.0's routed
 top (run record 019). Release 1.1's RTL and bench are now those of
 ``rtl/`` and ``tb/``, so the ECO no longer runs at the head: release 1.1 is
-built from its own commit, which the release notes name. The scripts stay
+built from commit 6d108c7, at which these scripts run. The scripts stay
 as the base of a later metal-only ECO, which will map a change onto the
 spare cells ("Ness-TF implementation, Spare cells") instead of new cells.
 
