@@ -379,9 +379,11 @@ written by the second command in the same clone.
 Open items of release 1.3:
 
 * Control mutant 107 of the top (row 1's station takes its track chains as
-  idle) survives the bench. It is argued equivalent, since a word waits in
-  that chain only while a stage downstream of it is full and keeps
-  ``STATUS.IDLE`` low, but it is not proved.
+  idle) survives the bench. With ``scan_en`` low it is argued equivalent,
+  since a word waits in that chain only while a stage downstream of it is
+  full or row 1's own tile has not yet sent its event marker, and either
+  keeps ``STATUS.IDLE`` low. It is not proved (run record 025), and with
+  ``scan_en`` pulsed during traffic it is not equivalent.
 * The bench cannot show the fault of release 1.2's reset crossing; the
   sign-off's crossing check is the test that fails on it. The slave states
   that ``core_reset`` reaches while the core works on an access are known

@@ -54,8 +54,37 @@ port skew, slow / fast         14.0 ps / 10.9 ps           26.3 ps / 20.8 ps
 =============================  ==========================  ==========================
 
 The top's control mutants fell from 90% to 85% with survivor 107 (row 1's
-station takes its track chains as idle), argued equivalent in run record
-024 and not proved.
+station takes its track chains as idle). The bench's new older-ID part did
+not kill it.
+
+Survivor 107
+------------
+
+A formal search on a cut of the top, written for this question and not kept
+in the repository, held the four rows' track chains, the stations' idle
+registers, the hub's track output stages and the status filter, with every
+other input free, reset held 8 cycles or more. It gave:
+
+======================================================  ==================================================
+Search                                                  Result
+======================================================  ==================================================
+unbounded proof (PDR), whole cut                        no answer within its 1,200 s
+bounded, narrowed cut, ``scan_en`` free                 the mutant differs at step 39 (``STATUS.IDLE``)
+bounded, narrowed cut, ``scan_en`` low                  differs at step 42, only with a tile that shows
+                                                        idle and never sends its event marker
+bounded, ``scan_en`` low, that tile excluded            no answer up to step 24
+negative: a filter two cycles short in the mutant       differs at step 33
+======================================================  ==================================================
+
+A ``scan_en`` pulse during traffic opens every clock gate, so each track
+queue loads its input while its count stays, which can leave a second
+event marker in row 1's queue that never leaves. The design then never shows ``STATUS.IDLE`` and the mutant does, so
+the mutant is not equivalent with ``scan_en`` free. Functional mode holds
+``scan_en`` low. There a word waits in row 1's chain only while a stage
+downstream of it is full, or while row 2's marker waits for the marker of
+row 1's own tile, which is busy until it sends it; each keeps
+``STATUS.IDLE`` low. That argument rests on every tile sending one marker
+for every event, and is not proved, so the survivor stays open.
 
 Own checks
 ----------
@@ -93,4 +122,13 @@ within 0.97 ps of the routed block at every corner, the tile's within
 0.48 ps, both LEF abstracts, the constraints of both modes, and
 ``spares.csv`` equal to ``doc/spares.csv``.
 
-Not run here: CI on 500b929 or later.
+CI
+--
+
+``.ci/run`` in another clean clone of 500b929, with an empty ``HOME`` and
+its default 6 and 3 threads, ended with ``CI PASS`` in 27 minutes, every
+mutant proof holding (6 of 6). It ran beside the hand-off views, after the
+sign-off.
+
+Not run here: ``make model``, whose models have not changed since run record
+024.
