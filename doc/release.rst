@@ -397,6 +397,13 @@ Open items of release 1.3:
   from the router's extraction, and the mutant proofs of the reset faults
   rest on argued rules.
 
+Since release 1.3
+-----------------
+
+These changes came after 500b929 and leave the layouts of 1.3 as they are:
+run record 025 and the documents that name 1.3 the current release
+(ed912f7, 0a42c0c, b20ef5d).
+
 Since release 1.2
 -----------------
 

@@ -14,6 +14,23 @@ during the top's sign-off, and one was stopped when the older-ID part of the
 surplus EOE case was added (500b929), which changes the bench and not the
 layouts.
 
+Older-ID part of the surplus EOE case
+-------------------------------------
+
+Before the run, the older-ID shape of protocol case P14 was added to
+``surplus_eoe.hex`` (500b929) and played in the ``dropped_eoe`` run with the
+simulator. On release 1.2's RTL, with this part alone in the case file,
+link 0 took no word once ``RUN`` was cleared::
+
+    ERROR: phase 2 not done after 33960 cycles: events 19/22 and 19/22, words left 23/4 and 26/15
+    ERROR: poll of 0008: last value 0000f302, expected 0000ff03 under mask ffff
+    BENCH FAIL
+
+On the mended RTL, with the whole case file, both links held ready low on
+event 0x803 and the run passed in 47,262 cycles (``BENCH PASS``). The
+sign-off's bench, coverage and mutant checks on 500b929 in the development
+build passed, with the same three survivors as before.
+
 Layout
 ------
 

@@ -663,6 +663,16 @@ design area that the flow reports (with the macros).
      - 19,133
      - 28b7845
    * - 025
+     - top
+     - bench, older-ID part of P14 on release 1.2's RTL: FAIL (deadlock)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 500b929
+   * - 025
      - tile
      - whole sign-off, PASS (release bars), release 1.3
      - +16.9
